@@ -111,15 +111,13 @@ foreach load $loads {
   $load connect $root
 }
 
-# MACRO CLOCK PINS
-# Each SRAM clock pin gets a BUFx12 of its own beside the pin. It is fed from
-# the tree net within 40 um of the pin whose arrival at FF lies closest below
-# 60 ps ahead of the leaf that clocks most of the registers on that port's
-# inputs. That leaves the pin about 45 ps ahead of those registers, so the
-# macro's 50 ps hold needs few buffers, and it keeps the tap nets short.
-# A tap behind an ICG would clock the SRAM only while that gate is enabled, so
-# buffers in a gated branch are no candidates. R1 tapped u_qbuf_3's SRAMs so,
-# and its final netlist lost their reads and writes in simulation.
+# EARLY LEAVES
+# The tree builder leaves a few leaf buffers of the register tree well ahead
+# of the rest. In run R5 twelve ungated leaves of about 16 registers each sat
+# 20 to 27 ps ahead of the ungated mean at SS after routing. Each ungated leaf
+# whose registers are more than 12 ps ahead of that mean takes a BUFx4 delay
+# buffer at its input, a round at a time. This comes first, because the SRAM
+# taps below are placed against their leaves.
 proc behind_gate { iterm } {
   set inst [$iterm getInst]
   while { [string match BUF* [[$inst getMaster] getName]] } {
@@ -141,13 +139,77 @@ proc behind_gate { iterm } {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+proc is_register { inst } {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+estimate_parasitics -placement
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK" || [behind_gate $output] } {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+      lappend leaf_drivers $output
+      break
+    }
+  }
+}
+proc leaf_registers { driver } {
+  set pins {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set leaf_mean [mean [concat {*}[lmap driver $leaf_drivers { lmap iterm [leaf_registers $driver] { corner_rise $iterm slow } }]]]
+set leaf_delays 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set moved 0
+  foreach driver $leaf_drivers {
+    if { [mean [lmap iterm [leaf_registers $driver] { corner_rise $iterm slow }]] > $leaf_mean - 12 } {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    delay_loads [$input getNet] [list $input] [[$driver getInst] getName]_delay_$round
+    incr moved
+  }
+  if { $moved == 0 } {
+    break
+  }
+  incr leaf_delays $moved
+  estimate_parasitics -placement
+}
+puts [format "Early leaves: %d leaves, %d delay buffers, ungated registers at %.1f ps at SS" \
+  [llength $leaf_drivers] $leaf_delays $leaf_mean]
+
+# MACRO CLOCK PINS
+# Each SRAM clock pin gets a BUFx12 of its own beside the pin. It is fed from
+# the tree net whose arrival at SS lies closest below 65 ps ahead of the leaf
+# that clocks most of the registers on that port's inputs, within 40 um of the
+# pin, or within 100 um where no nearer net is early enough. With the BUFx12
+# and its wire that leaves the pin about 40 ps ahead of those registers at SS
+# and 27 ps at FF, where the registers' clock-to-output covers most of the
+# macro's 50 ps hold. The lead is set at SS because skew across both levels is
+# judged there: run R4 set it at FF, and the pins then sat up to 100 ps ahead
+# of their registers at SS.
+# A tap behind an ICG would clock the SRAM only while that gate is enabled, so
+# buffers in a gated branch are no candidates. R1 tapped u_qbuf_3's SRAMs so,
+# and its final netlist lost their reads and writes in simulation.
 set taps {}
 foreach iterm [$block getITerms] {
   if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "CLOCK" } {
     continue
   }
   if { [string match BUF* [[[$iterm getInst] getMaster] getName]] && ![behind_gate $iterm] } {
-    lappend taps [list $iterm [center $iterm] [corner_rise $iterm fast]]
+    lappend taps [list $iterm [center $iterm] [corner_rise $iterm slow]]
   }
 }
 
@@ -170,30 +232,35 @@ foreach entry $::cfe_macro_clock_pins {
     error "no register drives the $side inputs of $inst_name"
   }
   set leaf [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
-  set target [expr { [corner_rise [net_driver $leaf] fast] - 60 }]
+  set target [expr { [corner_rise [net_driver $leaf] slow] - 65 }]
   set pin [$inst findITerm $pin_name]
   lassign [center $pin] x y
   set best {}
-  foreach tap $taps {
-    lassign $tap driver place arrival
-    lassign $place tap_x tap_y
-    if { abs($tap_x - $x) + abs($tap_y - $y) > [ord::microns_to_dbu 40.0] } {
-      continue
+  foreach reach {40.0 100.0} {
+    foreach tap $taps {
+      lassign $tap driver place arrival
+      lassign $place tap_x tap_y
+      if { abs($tap_x - $x) + abs($tap_y - $y) > [ord::microns_to_dbu $reach] } {
+        continue
+      }
+      set score [expr { $arrival <= $target ? $target - $arrival : 1000 + $arrival - $target }]
+      if { $best == {} || $score < [lindex $best 0] } {
+        set best [list $score $driver]
+      }
     }
-    set score [expr { $arrival <= $target ? $target - $arrival : 1000 + $arrival - $target }]
-    if { $best == {} || $score < [lindex $best 0] } {
-      set best [list $score $driver]
+    if { $best != {} && [lindex $best 0] < 1000 } {
+      break
     }
   }
   if { $best == {} } {
-    error "no clock net within 40 um of $inst_name/$pin_name"
+    error "no clock net within 100 um of $inst_name/$pin_name"
   }
   $pin connect [clock_buffer [[lindex $best 1] getNet] BUFx12_ASAP7_75t_SL ${inst_name}_${pin_name}_buffer $x $y]
   lappend macro_taps [list $pin $leaf]
 }
 estimate_parasitics -placement
 
-# A pin that lands more than 55 ps ahead of its leaf at FF takes BUFx4 delay
+# A pin that lands more than 50 ps ahead of its leaf at SS takes BUFx4 delay
 # buffers ahead of it, a round at a time. In run R1 the taps within reach left
 # some pins up to 117 ps ahead.
 set tap_delays 0
@@ -201,7 +268,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
   set moved 0
   foreach tap $macro_taps {
     lassign $tap pin leaf
-    if { [corner_rise [net_driver $leaf] fast] - [corner_rise $pin fast] > 55 } {
+    if { [corner_rise [net_driver $leaf] slow] - [corner_rise $pin slow] > 50 } {
       delay_loads [$pin getNet] [list $pin] [[$pin getInst] getName]_[[$pin getMTerm] getName]_delay_$round
       incr moved
     }
@@ -215,15 +282,17 @@ for { set round 1 } { $round <= 6 } { incr round } {
 puts "Post-CTS: $tap_delays delay buffers on macro clock pins"
 foreach tap $macro_taps {
   lassign $tap pin leaf
-  puts [format "Post-CTS: %s/%s %.0f ps ahead of %s at FF" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [expr { [corner_rise [net_driver $leaf] fast] - [corner_rise $pin fast] }] [$leaf getName]]
+  puts [format "Post-CTS: %s/%s %.0f ps ahead of %s at SS, %.0f ps at FF" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [expr { [corner_rise [net_driver $leaf] slow] - [corner_rise $pin slow] }] [$leaf getName] \
+    [expr { [corner_rise [net_driver $leaf] fast] - [corner_rise $pin fast] }]]
 }
 
 # GATED BRANCHES
 # The tree builder balances each ICG's clock pin, not the registers behind it,
 # against the ungated registers, so the gated registers arrive early. Each ICG
-# whose registers are more than 15 ps ahead of the ungated mean at SS takes
-# delay buffers at its clock input, a round at a time.
+# whose registers are more than 10 ps ahead of the ungated mean at SS takes
+# delay buffers at its clock input, a round at a time. With 15 ps, run R4 left
+# 316 gated registers 20 ps ahead of the ungated mean after routing.
 proc gate_registers { gate } {
   return [clock_sinks [[$gate findITerm GCLK] getNet]]
 }
@@ -270,7 +339,7 @@ for { set round 1 } { $round <= 10 } { incr round } {
   set moved 0
   foreach gate $gates {
     set registers [gate_registers $gate]
-    if { [llength $registers] == 0 || [mean [lmap iterm $registers { corner_rise $iterm slow }]] > $ungated_mean - 15 } {
+    if { [llength $registers] == 0 || [mean [lmap iterm $registers { corner_rise $iterm slow }]] > $ungated_mean - 10 } {
       continue
     }
     set clock_pin [$gate findITerm CLK]
@@ -287,36 +356,63 @@ puts [format "Gated branches: %d ICGs, %d delay buffers, ungated registers at %.
   [llength $gates] $gate_delays $ungated_mean]
 
 # QUAD CLOCK BRANCHES
-# Each quad's core_clk pin gets a BUFx12 repeater chain of its own from the
-# clock root, down to the bus channel, along it and down to the pin, with a
-# repeater every 40 um or less. The last repeater stands in the channel above
-# the pin.
-set step [ord::microns_to_dbu 40.0]
-foreach quad_name $::cfe_quad_clock_pins {
-  set pin [[$block findInst $quad_name] findITerm core_clk]
-  lassign [center $pin] pin_x pin_y
-  set channel_y [expr { $pin_y + [ord::microns_to_dbu 3.0] }]
-  set length [expr { abs($mux_y - $channel_y) + abs($mux_x - $pin_x) }]
+# The quads' core_clk pins hang on a balanced tree of BUFx12 repeaters in the
+# bus channel: a trunk from the root to the middle of the quad row, two equal
+# arms to the middle of each pair of quads, and four equal legs down to the
+# pins, with a repeater every 40 um or less. Every branch then has the same
+# wire and the same cells at every corner. Run R4 gave each quad a chain of its
+# own length, balanced by delay buffers on the placement estimate, and after
+# routing quad 1 arrived 20 ps ahead of quad 0.
+proc repeater_path { net name from to step } {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set vertical [expr { abs($to_y - $from_y) }]
+  set length [expr { $vertical + abs($to_x - $from_x) }]
   set count [expr { max(1, int(ceil(double($length) / $step))) }]
-  set net $root
   for { set index 1 } { $index <= $count } { incr index } {
     set distance [expr { double($length) * $index / $count }]
-    set vertical [expr { abs($mux_y - $channel_y) }]
     if { $distance <= $vertical } {
-      set x $mux_x
-      set y [expr { $mux_y + ($channel_y > $mux_y ? 1 : -1) * $distance }]
+      set x $from_x
+      set y [expr { $from_y + ($to_y > $from_y ? 1 : -1) * $distance }]
     } else {
-      set x [expr { $mux_x + ($pin_x > $mux_x ? 1 : -1) * ($distance - $vertical) }]
-      set y $channel_y
+      set x [expr { $from_x + ($to_x > $from_x ? 1 : -1) * ($distance - $vertical) }]
+      set y $to_y
     }
-    set net [clock_buffer $net BUFx12_ASAP7_75t_SL ${quad_name}_clock_$index $x $y]
+    set net [clock_buffer $net BUFx12_ASAP7_75t_SL ${name}_$index $x $y]
   }
-  $pin connect $net
-  puts "Quad clock: $quad_name on $count repeaters"
+  return [list $net $count]
 }
 
-# Branches that arrive early take delay buffers at the pin until the four
-# arrivals lie within 10 ps of the latest.
+set step [ord::microns_to_dbu 40.0]
+set quad_pins {}
+foreach quad_name $::cfe_quad_clock_pins {
+  set pin [[$block findInst $quad_name] findITerm core_clk]
+  lappend quad_pins [list $quad_name $pin {*}[center $pin]]
+}
+set quad_pins [lsort -integer -index 2 $quad_pins]
+if { [llength $quad_pins] != 4 } {
+  error "expected four quad clock pins, found [llength $quad_pins]"
+}
+set channel_y [expr { [lindex $quad_pins 0 3] + [ord::microns_to_dbu 3.0] }]
+set pair_x {}
+foreach pair {{0 1} {2 3}} {
+  lappend pair_x [expr { ([lindex $quad_pins [lindex $pair 0] 2] + [lindex $quad_pins [lindex $pair 1] 2]) / 2 }]
+}
+set middle_x [expr { ([lindex $pair_x 0] + [lindex $pair_x 1]) / 2 }]
+lassign [repeater_path $root quad_clock_trunk [list $mux_x $mux_y] [list $middle_x $channel_y] $step] trunk trunk_count
+foreach pair {{0 1} {2 3}} side {0 1} {
+  set arm_x [lindex $pair_x $side]
+  lassign [repeater_path $trunk quad_clock_arm_$side [list $middle_x $channel_y] [list $arm_x $channel_y] $step] arm arm_count
+  foreach index $pair {
+    lassign [lindex $quad_pins $index] quad_name pin pin_x pin_y
+    lassign [repeater_path $arm ${quad_name}_clock [list $arm_x $channel_y] [list $pin_x $channel_y] $step] leg leg_count
+    $pin connect $leg
+  }
+}
+puts "Quad clock: $trunk_count repeaters in the trunk, $arm_count in each arm, $leg_count in each leg"
+
+# A pin that still arrives more than 8 ps before the latest takes a BUFx4 delay
+# buffer, about 15 ps at SS, until none does.
 estimate_parasitics -placement
 set arrivals [dict create]
 foreach quad_name $::cfe_quad_clock_pins {
@@ -327,7 +423,7 @@ set delays 0
 foreach quad_name $::cfe_quad_clock_pins {
   set pin [[$block findInst $quad_name] findITerm core_clk]
   set count 0
-  while { [corner_rise $pin slow] < $latest - 10 && $count < 10 } {
+  while { [corner_rise $pin slow] < $latest - 8 && $count < 4 } {
     incr count
     delay_loads [$pin getNet] [list $pin] ${quad_name}_clock_delay_$count
     estimate_parasitics -placement
@@ -346,6 +442,9 @@ puts "Quad clock: $delays delay buffers, pins at $arrivals ps at SS"
 # ahead of the whole tree, or ahead of every quad pin. Those ahead of the tree
 # are BUFx12 beside the root, since a weaker one would slow the register and
 # the gate trees unequally on the long wires to their roots.
+# The estimate here is not what routing gives, so the top's registers are set
+# late on the estimate by the allowance that CFE_TOP_CLOCK_ALLOWANCE gives for
+# each corner.
 set ::block_latency [dict create]
 foreach file_name $::env(CFE_BLOCK_LATENCY) {
   regexp {_([a-z]+)\.latency$} $file_name -> corner
@@ -379,20 +478,20 @@ proc top_registers { corner } {
 
 proc boundary_offset { } {
   set offsets {}
-  foreach corner {slow fast} {
-    lappend offsets [expr { [top_registers $corner] - [quad_registers $corner] }]
+  foreach corner {slow fast} allowance $::env(CFE_TOP_CLOCK_ALLOWANCE) {
+    lappend offsets [expr { [top_registers $corner] - [quad_registers $corner] - $allowance }]
   }
   return $offsets
 }
 
 set offsets [boundary_offset]
-puts [format "Block latency: top registers %+.1f ps from the quads' at SS, %+.1f ps at FF" {*}$offsets]
+puts [format "Block latency: top registers %+.1f ps from their target at SS, %+.1f ps at FF" {*}$offsets]
 set tree_net $root
 set tree_delays 0
-while { [tcl::mathop::+ {*}$offsets] < -20 && $tree_delays < 20 } {
+while { [mean $offsets] < -10 && $tree_delays < 20 } {
   set loads {}
   foreach iterm [$tree_net getITerms] {
-    if { [$iterm isInputSignal] && ![string match *_clock_1 [[$iterm getInst] getName]] } {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] != "quad_clock_trunk_1" } {
       lappend loads $iterm
     }
   }
@@ -401,18 +500,16 @@ while { [tcl::mathop::+ {*}$offsets] < -20 && $tree_delays < 20 } {
   estimate_parasitics -placement
   set offsets [boundary_offset]
 }
-set pin_delays 0
-while { [tcl::mathop::+ {*}$offsets] > 20 && $pin_delays < 10 } {
-  incr pin_delays
-  foreach quad_name $::cfe_quad_clock_pins {
-    set pin [[$block findInst $quad_name] findITerm core_clk]
-    delay_loads [$pin getNet] [list $pin] ${quad_name}_latency_delay_$pin_delays
-  }
+set trunk_delays 0
+while { [mean $offsets] > 10 && $trunk_delays < 10 } {
+  incr trunk_delays
+  set trunk_input [[$block findInst quad_clock_trunk_1] findITerm A]
+  delay_loads [$trunk_input getNet] [list $trunk_input] quad_clock_delay_$trunk_delays BUFx12_ASAP7_75t_SL 1
   estimate_parasitics -placement
   set offsets [boundary_offset]
 }
-puts [format "Block latency: %d delay buffers ahead of the tree, %d ahead of each quad, top registers %+.1f ps from the quads' at SS, %+.1f ps at FF" \
-  $tree_delays $pin_delays {*}$offsets]
+puts [format "Block latency: %d delay buffers ahead of the tree, %d ahead of the quads' trunk, top registers %+.1f ps from their target at SS, %+.1f ps at FF" \
+  $tree_delays $trunk_delays {*}$offsets]
 puts [format "Block latency: top registers at %.1f ps at SS, %.1f ps at FF" [top_registers slow] [top_registers fast]]
 
 source $::env(CFE_SCRIPTS)/post_cts.tcl

@@ -46,6 +46,13 @@ export CFE_SCAN_CHAINS = core_clk core_clk core_clk core_clk
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL = $(CFE_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(CFE_SCRIPTS)/top_post_cts.tcl
+# The top's registers are set this much later than the quads' registers on the
+# placement estimate, at SS and FF in ps. Routing brought the top's tree 25 ps
+# earlier at SS and 18 ps at FF in runs R4 and R5, and in R5 an allowance of
+# 35 and 27 ps left the top's registers 16 ps ahead of the quads' mean at SS
+# and 4 ps behind it at FF, since flat the quads' registers sit 5 to 11 ps
+# further behind their pin than the quad's timing view says.
+export CFE_TOP_CLOCK_ALLOWANCE = 41 33
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(CFE_SCRIPTS)/pre_final_report.tcl
