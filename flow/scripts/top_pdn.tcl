@@ -18,8 +18,33 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.12 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+
+# M8 AND M9
+# The bumps stand on a 21.6 um lattice (bump_sources.tcl) with rows at
+# multiples of 21.6 um and columns centred on the die, and each bump feeds its
+# own M9 strap at its centre and 6 um above and below. M8 is placed so that the
+# centre of a VSS bump and the upper point of a VDD bump lie on a crossing of
+# their own net. In run R4 the worst VSS bump's current ran 3.4 um along M9 to
+# its crossing, which was 9 mV of the 24 mV drop.
+set block [ord::get_db_block]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+# Half of R4's pitch, at the LEF's maximum width, halves the longest M7 run to
+# an M8 strap. VSS straps are centred on multiples of 10.8 um and VDD straps
+# 6 um above them.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.8 -pitch 10.8 \
+  -offset [expr { 6.0 - $core_y }] -starts_with POWER
+
+# One VSS and VDD pair is centred on each bump column.
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set bump_pitch 21.6
+set bump_size 16.0
+set bump_columns [expr { int(($die_width - $bump_size) / $bump_pitch) + 1 }]
+set first_column [expr { ($die_width - ($bump_columns - 1) * $bump_pitch) / 2 }]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch $bump_pitch \
+  -offset [expr { $first_column - 1.6 - $core_x }] -starts_with GROUND
+
+# CORE GRID VIAS
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
