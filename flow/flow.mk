@@ -66,18 +66,39 @@ $(eval $(call flow_level,cfe_quad,quad))
 $(eval $(call flow_level,sitka_cfe,top))
 
 # QUAD VIEWS
-# One session per corner: with both corners loaded, the fast model takes the
-# slow clock-to-output and hides hold misses at the top.
+# One session per corner and mode: with both corners loaded, the fast model
+# takes the slow clock-to-output and hides hold misses at the top. Each
+# corner's shift session adds the scan ports' arcs to the view that its func
+# session has just written.
 QUAD_VIEWS = $(FLOW_BUILD)/cfe_quad/stamps/views.done
 QUAD_VIEW_DONE = $(if $(filter 6_final,$(QUAD_VIEW_STAGE)),final,$(if $(filter 5_1_grt,$(QUAD_VIEW_STAGE)),grt,place))
 
-$(QUAD_VIEWS): $(FLOW_BUILD)/cfe_quad/stamps/generate_abstract.inputs $(FLOW_BUILD)/cfe_quad/stamps/$(QUAD_VIEW_DONE).done
-	$(call orfs,cfe_quad) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_slow ABSTRACT_SOURCE=$(QUAD_VIEW_STAGE) CORNERS=slow
-	$(call orfs,cfe_quad) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_fast ABSTRACT_SOURCE=$(QUAD_VIEW_STAGE) CORNERS=fast
-	$(call orfs,cfe_quad) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_typ ABSTRACT_SOURCE=$(QUAD_VIEW_STAGE) CORNERS=typ
+# $(1) design, $(2) stage, $(3) corner
+define write_view
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(3) ABSTRACT_SOURCE=$(2) CORNERS=$(3)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(3)_shift ABSTRACT_SOURCE=$(2) CORNERS=$(3) \
+	  SHIFT_SDC=$(FLOW_DIR)/constraints/$(1)_shift.sdc
+endef
+
+# The views also rerun when a file that writes them changes content. The
+# stamp is rewritten only then, so its date moves only then.
+# $(1) stamp, $(2) files under flow/
+view_stamp = mkdir -p $(dir $(1)) && cd $(FLOW_DIR) && sha256sum $(2) > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: view-stamps
+view-stamps: ;
+
+$(FLOW_BUILD)/cfe_quad/stamps/views.inputs: view-stamps
+	@$(call view_stamp,$@,scripts/write_views.tcl scripts/merge_scan_arcs.py constraints/cfe_quad_shift.sdc)
+
+$(QUAD_VIEWS): $(FLOW_BUILD)/cfe_quad/stamps/generate_abstract.inputs $(FLOW_BUILD)/cfe_quad/stamps/views.inputs \
+  $(FLOW_BUILD)/cfe_quad/stamps/$(QUAD_VIEW_DONE).done
+	$(call write_view,cfe_quad,$(QUAD_VIEW_STAGE),slow)
+	$(call write_view,cfe_quad,$(QUAD_VIEW_STAGE),fast)
+	$(call write_view,cfe_quad,$(QUAD_VIEW_STAGE),typ)
 	touch $@
 
 .PHONY: quad-views
@@ -87,13 +108,14 @@ quad-views: $(QUAD_VIEWS)
 # The top's own hand-off views, written the same way from its routed layout.
 TOP_VIEWS = $(FLOW_BUILD)/sitka_cfe/stamps/views.done
 
-$(TOP_VIEWS): $(FLOW_BUILD)/sitka_cfe/stamps/generate_abstract.inputs $(FLOW_BUILD)/sitka_cfe/stamps/final.done
-	$(call orfs,sitka_cfe) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_slow ABSTRACT_SOURCE=6_final CORNERS=slow
-	$(call orfs,sitka_cfe) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_fast ABSTRACT_SOURCE=6_final CORNERS=fast
-	$(call orfs,sitka_cfe) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_typ ABSTRACT_SOURCE=6_final CORNERS=typ
+$(FLOW_BUILD)/sitka_cfe/stamps/views.inputs: view-stamps
+	@$(call view_stamp,$@,scripts/write_views.tcl scripts/merge_scan_arcs.py constraints/sitka_cfe_shift.sdc)
+
+$(TOP_VIEWS): $(FLOW_BUILD)/sitka_cfe/stamps/generate_abstract.inputs $(FLOW_BUILD)/sitka_cfe/stamps/views.inputs \
+  $(FLOW_BUILD)/sitka_cfe/stamps/final.done
+	$(call write_view,sitka_cfe,6_final,slow)
+	$(call write_view,sitka_cfe,6_final,fast)
+	$(call write_view,sitka_cfe,6_final,typ)
 	touch $@
 
 .PHONY: top-views

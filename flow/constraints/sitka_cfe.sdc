@@ -19,6 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 # Scan flops take D and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
+# The test clock is idle. The quads' views give their scan_clk pins arcs of the shift mode only, and without this the
+# pins read as register clocks that no clock reaches.
+set_case_analysis 0 [get_pins u_quad_*/scan_clk]
 # The flow repairs the func mode alone, so there scan_in stays free and gets a hold bound (FLOW HOLD TARGETS).
 set cfe_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
 if {!$cfe_flow} {
