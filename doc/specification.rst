@@ -948,9 +948,14 @@ quad tree                   up to 300 ps    50 ps
 total (limit)               595 ps          100 ps
 ==========================  ==============  ============
 
+* The quads' branches are a balanced tree of BUFx12 repeaters in the bus
+  channel: a trunk from the root to the middle of the quad row, two equal
+  arms to the middle of each pair of quads and four equal legs to the pins.
+  Each quad then sees the same wire and the same cells at every corner.
 * The macros' clock pins hang on the register tree, not a separate macro
-  tree, at a tap about 50 ps before their write-data registers. Hold at the
-  macro pins (50 ps in the macro's view) then needs little padding.
+  tree, at a tap about 40 ps before their registers at SS (about 27 ps at
+  FF). The registers' clock-to-output covers most of the macro's 50 ps hold,
+  and the lead is set at SS, where skew across both levels is tightest.
 * Each ``rx_clk_n`` goes from its pin through the lane's mux to a tree over
   that lane's rx region only, within 595 ps insertion and 80 ps skew. We aim
   at 200 ps. The capture registers are timed against the clock at the pin, so
@@ -1010,9 +1015,12 @@ Power
 
 * Quad: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
 * Top: the same rails below M7, vertical M7 straps over the whole die, and an
-  M8/M9 mesh fed from bump positions (``power.sources``) with a finer pitch
-  over the macro row. M6 and M8 both run horizontally, so M8 reaches a quad's
-  M6 pins only through the M7 straps.
+  M8/M9 mesh fed from bump positions (``power.sources``). The 16 um bumps
+  stand on a 21.6 um lattice, every other site for each rail and every site
+  over the macro row. M9 straps are 2.0 um wide, one pair under each bump
+  column, and M8 straps 2.0 um wide every 10.8 um for each net, placed so
+  that each bump's feed lies on a crossing of its own net. M6 and M8 both run
+  horizontally, so M8 reaches a quad's M6 pins only through the M7 straps.
 * Each macro counts as 3 mW, 36 mW (57 mA at 0.63 V) in one row.
 * The 3% static drop is split as 0.5% for the quad (3.2 mV at 0.63 V), whose
   grid is short and dense, and 2.5% for the top (15.8 mV), because the
