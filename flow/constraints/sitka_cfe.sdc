@@ -19,9 +19,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 # Scan flops take D and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
-# The test clock is idle. The quads' views give their scan_clk pins arcs of the shift mode only, and without this the
-# pins read as register clocks that no clock reaches.
+# The quads' views carry shift-mode arcs on their scan pins, under a condition that this mode turns off. The timer still
+# takes scan_clk for a register clock and scan_out for a driven output, so both are held at the values they have here:
+# the test clock is idle, and each quad gates its scan outputs with scan_en.
 set_case_analysis 0 [get_pins u_quad_*/scan_clk]
+set_case_analysis 0 [get_pins u_quad_*/scan_out_*]
 # The flow repairs the func mode alone, so there scan_in stays free and gets a hold bound (FLOW HOLD TARGETS).
 set cfe_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
 if {!$cfe_flow} {

@@ -512,4 +512,14 @@ puts [format "Block latency: %d delay buffers ahead of the tree, %d ahead of the
   $tree_delays $trunk_delays {*}$offsets]
 puts [format "Block latency: top registers at %.1f ps at SS, %.1f ps at FF" [top_registers slow] [top_registers fast]]
 
+# HOLD REPAIR
+# Most of the top's hold buffers go on the SRAMs' inputs and the paths from the
+# quads' block ports. In run R6 the repair after the tree stopped at
+# repair_timing's default cap of 20% of the instances (RSZ-0060, at 4,313
+# buffers), so the shared post-tree script runs it here with a cap of 40%.
+rename repair_timing_helper cfe_capped_repair_timing_helper
+proc repair_timing_helper { args } {
+  cfe_capped_repair_timing_helper -max_buffer_percent 40 {*}$args
+}
+
 source $::env(CFE_SCRIPTS)/post_cts.tcl
