@@ -21,14 +21,15 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The quads' views carry shift-mode arcs on their scan pins, under a condition that this mode turns off. The timer still
 # takes scan_clk for a register clock and scan_out for a driven output, so both are held at the values they have here:
-# the test clock is idle, and each quad gates its scan outputs with scan_en.
+# the test clock is idle, and each quad gates its scan outputs with scan_en. The flow leaves scan_out free, because
+# design repair skips a held net, and R6 left the quads' scan outputs unbuffered over their long way to the test pins.
 set_case_analysis 0 [get_pins u_quad_*/scan_clk]
-set_case_analysis 0 [get_pins u_quad_*/scan_out_*]
 # The flow repairs the func mode alone, so there scan_in stays free and gets a hold bound (FLOW HOLD TARGETS).
 set cfe_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
 if {!$cfe_flow} {
     # The kit's scan flops keep their SI checks whatever SE is, so scan_in is held here and timed in shift mode only
     set_case_analysis 0 [get_ports scan_in_*]
+    set_case_analysis 0 [get_pins u_quad_*/scan_out_*]
 }
 
 # DERATES

@@ -19,24 +19,33 @@ for { set index 0 } { $index < [$points size] } { incr index } {
 }
 
 # QUADS
-# One row flush with the core's south edge, quad 0 at the west, with equal
-# channels between them. Quad and channel widths are multiples of 0.432 um.
+# One row on the core's south edge, quad 0 at the west, with equal channels
+# between them. Quad and channel widths are multiples of 0.432 um. The quads
+# stand 1.08 um above the core's edge, which leaves two rows under them below
+# the macro halo. The rx port buffers stand there, straight between each die
+# pin and the quad pin above it. Run R4 had no rows there, so each buffer
+# stood in the bus channel with 90 um nets up and back over the quad (420 ps
+# of slew at SS), and R6, with no buffer at all, failed sign-off's port-buffer
+# rule, which takes a hardened block's pin for logic.
 set quad [$db findMaster cfe_quad]
 set quad_width [ord::dbu_to_microns [$quad getWidth]]
 set quad_height [ord::dbu_to_microns [$quad getHeight]]
+set strip 1.08
+set quad_y [expr { $margin + $strip }]
 set channel [expr { ($die_width - 2 * $margin - 4 * $quad_width) / 3 }]
 for { set index 0 } { $index < 4 } { incr index } {
   set x [expr { $margin + $index * ($quad_width + $channel) }]
-  place_macro -macro_name u_quad_$index -location [list $x $margin] -orientation R0
+  place_macro -macro_name u_quad_$index -location [list $x $quad_y] -orientation R0
 }
 
-# No rows in the channels between the quads. The rx ports' buffers then stand
-# in the bus channel above the quads, about 90 um from their pins. Rows in the
-# channels (run R3's first top attempt) drew those buffers sideways along the
-# strip under the quads and overflowed global routing at both die corners.
-set quad_top [expr { $margin + $quad_height }]
+# No rows in the channels between the quads, beside the strip under them. Rows
+# in the channels (run R3's first top attempt) drew the rx port buffers
+# sideways and overflowed global routing at both die corners.
+set quad_top [expr { $quad_y + $quad_height }]
+set strip_top [expr { $quad_y - [lindex $::env(MACRO_ROWS_HALO_Y) 0] }]
 foreach row [$block getRows] {
-  if { [ord::dbu_to_microns [[$row getBBox] yMin]] < $quad_top } {
+  set box [$row getBBox]
+  if { [ord::dbu_to_microns [$box yMin]] < $quad_top && [ord::dbu_to_microns [$box yMax]] > $strip_top + 0.001 } {
     odb::dbRow_destroy $row
   }
 }

@@ -1,42 +1,42 @@
 source $::env(CFE_SCAN_STITCH)
 
 # LANE PORTS
-# Each lane's pins stand under its quad, a few microns from the quad's own rx
-# pins, which the quad buffers inside. A port buffer could stand only in the
-# bus channel, 90 um north over the quad, and in run R4 the nets from the die
-# pins up to those buffers reached 420 ps of slew at SS. So every rx input
-# whose port buffer feeds a single quad pin drives that pin directly, as the
-# rx clocks already do.
+# Each rx input's port buffer goes into the strip under its quad, straight
+# between the die pin and the quad pin, and detailed placement legalizes it
+# there. Global placement would pull it about as far, but this way none
+# strays into the bus channel.
 set block [ord::get_db_block]
+set strip_y [[$block getCoreArea] yMin]
 set lane_ports 0
 foreach bterm [$block getBTerms] {
-  if { [$bterm getIoType] != "INPUT" || ![regexp {^rx_} [$bterm getName]] } {
+  if { [$bterm getIoType] != "INPUT" || ![regexp {^rx_(data|rst_n)_} [$bterm getName]] } {
     continue
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
+  set loads [[$bterm getNet] getITerms]
   if { [llength $loads] != 1 } {
-    continue
+    error "rx port [$bterm getName] has [llength $loads] loads, not one port buffer"
   }
   set buffer [[lindex $loads 0] getInst]
-  if { ![string match BUF* [[$buffer getMaster] getName]] } {
-    continue
-  }
-  set output [[$buffer findITerm Y] getNet]
-  set quad_pins [lsearch -all -inline -not [$output getITerms] [$buffer findITerm Y]]
-  if { [llength $quad_pins] != 1 || [[[[lindex $quad_pins 0] getInst] getMaster] getName] != "cfe_quad" } {
-    continue
-  }
-  set quad_pin [lindex $quad_pins 0]
-  $quad_pin disconnect
-  $quad_pin connect $net
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2 }]
+  $buffer setLocation $x $strip_y
+  $buffer setPlacementStatus PLACED
   incr lane_ports
 }
-puts "Lane ports: $lane_ports port buffers taken out"
+puts "Lane ports: $lane_ports port buffers placed under the quads"
 if { $lane_ports != 336 } {
-  error "expected 336 lane ports with a port buffer, found $lane_ports"
+  error "expected 336 rx data and reset ports, found $lane_ports"
+}
+
+# SCAN OUTPUT NETS
+# A net that the stitch took off a scan output port keeps the port's name.
+# write_verilog would then join it to the port, which shorts the chain's last
+# flop to its own port buffer, so such a net is renamed.
+foreach bterm [$block getBTerms] {
+  set namesake [$block findNet [$bterm getName]]
+  if { $namesake != "NULL" && $namesake != [$bterm getNet] } {
+    $namesake rename "[$bterm getName]_chain"
+  }
 }
 
 # BUS REPEATERS
