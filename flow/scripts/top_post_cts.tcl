@@ -111,6 +111,57 @@ foreach load $loads {
   $load connect $root
 }
 
+# SLOW CLOCK NETS
+# A tree net whose loads see more than 220 ps of slew on this estimate is
+# split: the half of its loads farther from its driver moves to a BUFx12 at
+# their centre. In run R7 one net of the register tree fed 20 leaf buffers
+# spread over 120 um, read 281 ps here and 340 ps after routing (limit 320).
+# This comes ahead of the trims below, which balance what it delays.
+proc worst_load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr { max($worst, [get_property $pin $property]) }]
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set slow_nets {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if { [$net getSigType] == "CLOCK" && $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] \
+    && [worst_load_slew $net] > 220 } {
+    lappend slow_nets $net
+  }
+}
+foreach net $slow_nets {
+  lassign [center [net_driver $net]] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [center $iterm] x y
+      lappend loads [list [expr { abs($x - $driver_x) + abs($y - $driver_y) }] $x $y $iterm]
+    }
+  }
+  set far [lrange [lsort -integer -index 0 $loads] [expr { [llength $loads] / 2 }] end]
+  set far_x [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far] }]
+  set far_y [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] }]
+  regsub -all {[^A-Za-z0-9_]} [$net getName] _ name
+  set output [clock_buffer $net BUFx12_ASAP7_75t_SL ${name}_split $far_x $far_y]
+  foreach load $far {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+puts "Slow clock nets: [llength $slow_nets] split"
+
 # EARLY LEAVES
 # The tree builder leaves a few leaf buffers of the register tree well ahead
 # of the rest. In run R5 twelve ungated leaves of about 16 registers each sat

@@ -66,6 +66,7 @@ export POST_GLOBAL_ROUTE_TCL = $(CFE_SCRIPTS)/top_post_grt.tcl
 # TIMING REPAIR
 # Run R3's sign-off read up to 14 ps less hold than the flow at FF (SRAM write
 # data, and register-link inputs in shift) and up to 40% more slew on the rx
-# port buffers' 90 um nets over the quads.
-export HOLD_SLACK_MARGIN = 25
+# port buffers' 90 um nets over the quads. In R7, with a margin of 25 ps, it
+# read a miss of 2.9 ps from scan_in_3 in shift at FF.
+export HOLD_SLACK_MARGIN = 35
 export SLEW_MARGIN = 40
