@@ -21,16 +21,18 @@ for { set index 0 } { $index < [$points size] } { incr index } {
 # QUADS
 # One row on the core's south edge, quad 0 at the west, with equal channels
 # between them. Quad and channel widths are multiples of 0.432 um. The quads
-# stand 1.08 um above the core's edge, which leaves two rows under them below
-# the macro halo. The rx port buffers stand there, straight between each die
-# pin and the quad pin above it. Run R4 had no rows there, so each buffer
-# stood in the bus channel with 90 um nets up and back over the quad (420 ps
-# of slew at SS), and R6, with no buffer at all, failed sign-off's port-buffer
-# rule, which takes a hardened block's pin for logic.
+# stand 1.35 um above the core's edge, which leaves three rows under them below
+# the macro halo, and room for the first pair of M6 straps, which feeds those
+# rows. The rx port buffers stand there, straight between each die pin and the
+# quad pin above it. Run R4 had no rows there, so each buffer stood in the bus
+# channel with 90 um nets up and back over the quad (420 ps of slew at SS),
+# and R6, with no buffer at all, failed sign-off's port-buffer rule, which
+# takes a hardened block's pin for logic. R7 stood the quads 1.08 um up, which
+# cut that M6 pair off, and read 2.79% of VDD drop at the strip's east end.
 set quad [$db findMaster cfe_quad]
 set quad_width [ord::dbu_to_microns [$quad getWidth]]
 set quad_height [ord::dbu_to_microns [$quad getHeight]]
-set strip 1.08
+set strip 1.35
 set quad_y [expr { $margin + $strip }]
 set channel [expr { ($die_width - 2 * $margin - 4 * $quad_width) / 3 }]
 for { set index 0 } { $index < 4 } { incr index } {

@@ -17,6 +17,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # twice as dense.
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.12 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# One more M6 pair along the core's south edge feeds the rows under the quads
+# from the M7 straps above. Without it, run R7 fed those rows only from the
+# channels between the quads and read 2.79% of drop on VDD at the east end.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -number_of_straps 1 -offset 0.27 \
+  -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 1.0
 
 # M8 AND M9
