@@ -154,3 +154,46 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 2,982 (own cells)
      - flow of commit bee7f1b, quad of R3, eight threads
 
+   * - R5
+     - sitka_cfe
+     - GDS, trial beside the main build (no signoff run); our clock report
+       passes (83.7 ps)
+     - 0 (worst +64 in the flow)
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - commits 6e96d6c and after, quad of R3
+   * - R6
+     - sitka_cfe
+     - GDS, whole signoff run (25 pass; FAIL: structure, equiv, rtl,
+       electrical)
+     - 0 (worst +53 signoff)
+     - 0
+     - +1.5
+     - 0
+     - 0 (router), drc pass
+     - 2,929 (own cells)
+     - commit 15f2fda, quad of R3, views with scan arcs
+   * - R7
+     - sitka_cfe
+     - GDS, whole signoff run (25 pass; FAIL: electrical, slack, clocks,
+       ir)
+     - 0
+     - 0
+     - -2.9 (shift, FF, one scan input)
+     - 0
+     - 0 (router)
+     - not read
+     - commit 845cc7c, quad of R3
+   * - R8
+     - sitka_cfe
+     - GDS, whole signoff run (28 pass; FAIL: clocks)
+     - 0 (worst +38 signoff)
+     - 0
+     - +6.5
+     - 0
+     - 0 (router), drc pass
+     - 3,229 (own cells)
+     - commit 9063974, quad of R3

@@ -17,14 +17,16 @@ The design is **not signed off** as a whole. The RTL is frozen at commit
 89614ad. The partition `cfe_quad` is signed off: its whole `signoff` run on
 run R3 says SIGNOFF PASS with 26 checks, DRC, LVS, equivalence, gate-level
 simulation, setup and hold in both modes at every corner, power, IR drop and
-mutants among them. The top `sitka_cfe`, rebuilt on that quad (run R4),
-passes 25 checks, DRC, LVS, equivalence, gate-level simulation, setup and
-hold in both modes at every corner, crossings, levels, mutants and the 850
-Mchar/s goal among them. It is open on static drop on VSS at the SRAM row
-(3.41% against 2.5%), on slew at the rx port buffers, which the plan's
-floorplan puts 90 um from their pins, and on 32 scan outputs that the
-quad's timing view leaves unconstrained (see Status and `signoff/pending`).
-The picture is the top of run R4.
+mutants among them. The top `sitka_cfe`, rebuilt on that quad (run R8,
+commit 9063974), passes every check but one: DRC, LVS, equivalence,
+gate-level simulation, setup and hold in both modes at every corner, slew
+and port buffers, constrained endpoints in both modes, static IR drop, and
+the 850 Mchar/s goal among them. It fails `clocks`, on 38 port registers up
+to 65 ps from the mean clock arrival (limit 50) and one clock pin at
+60.05 ps of slew (limit 60). Our own flat reports are open on `core_clk`
+skew across both levels (121 ps against 100) and on hold at FF at the
+configuration and scan inputs (see Status and `signoff/pending`). The
+picture is the top of run R8.
 
 ## Targets and results
 
@@ -38,32 +40,35 @@ typical view only.
 | sustained rate per client | 850 Mchar/s | 850 | bench `test=workload`, e798c71 |
 | bench runs on RTL | all pass | 12 of 12 | signoff bench on R2, 1d3a219 |
 | line and branch coverage | 90% | 99.8% lines, 99.2% branches | signoff coverage, 89614ad |
-| mutants, top | 26 of 30, 14 of 20 | pass | signoff on R4 (top) |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff on R8 (top) |
 | mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on R3 |
 | setup at SS, quad | WNS >= 0 | +166 ps | signoff on R3 |
-| setup at SS, top | WNS >= 0 | +69 ps | signoff on R4 (top) |
-| hold, top, both modes | >= 0 | +1 ps | signoff on R4 (top) |
-| slew, top | 320 ps | 18 rx port-buffer inputs over, worst 420 ps (open; R3: 8 outputs, 365 ps) | signoff on R4 (top) |
+| setup at SS, top | WNS >= 0 | +38 ps | signoff on R8 (top) |
+| hold, top, both modes | >= 0 | +6.5 ps | signoff on R8 (top) |
+| slew, top | 320 ps | none over | signoff on R8 (top) |
 | hold, quad, both modes | >= 0 | +7 ps (FF) | signoff on R3 |
 | slew, quad | 320 ps | none over | signoff on R3 |
 | port buffers, quad | every switching port | all | signoff on R3 |
-| global route overflow | 0 | 0 at both levels | R3 quad, R4 top |
-| router violations | 0 | 0 at both levels | R3 quad, R4 top |
+| port buffers, top | every switching port | all | signoff on R8 (top) |
+| port registers' clock, top | within 50 ps of the mean | 38 of 380 over, up to 65 ps (open) | signoff on R8 (top) |
+| global route overflow | 0 | 0 at both levels | R3 quad, R8 top |
+| router violations | 0 | 0 at both levels | R3 quad, R8 top |
 | whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff on R3 (`runs/R3_quad_signoff.txt`) |
-| DRC, LVS, routing, top | clean | pass | signoff on R4 (top) |
-| equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R4 (top, `runs/R4_top_signoff.txt`) |
-| power, top workload | | 153.5 mW at TT | signoff on R4 (top) |
-| unconstrained endpoints, top | none | 32 scan outputs in shift (open) | signoff on R4 (top) |
+| whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, `clocks` fails (open) | signoff on R8 (top, `runs/R8_top_signoff.txt`) |
+| DRC, LVS, routing, top | clean | pass | signoff on R8 (top) |
+| equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R8 (top, `runs/R8_top_signoff.txt`) |
+| power, top workload | | 153.0 mW at TT | signoff on R8 (top) |
+| unconstrained endpoints, top | none | none in either mode | signoff on R8 (top) |
 | static IR drop, quad | 0.5% | pass | signoff on R3 |
 | power, quad workload | | 9.63 mW at TT | signoff on R3 |
 | quad starting utilization | 58% | 57.5% | check-placed, R1 |
 | SLVT share | at most 32% | quad 8.8% (R3), top 8.1% (R1) | check-slvt |
-| core_clk insertion, flat | 595 ps | 514 ps at SS | clock-report on R4 (`runs/R4_clock_report.md`) |
-| core_clk skew across both levels | 100 ps | 180 ps at SS, 107 ps at FF (registers alone 107 ps at SS; SRAM clock pins, tapped early by design, down to 334 ps) (open) | clock-report on R4 |
-| rx_clk insertion and skew | 595 ps, 80 ps | at most 262 ps, at most 17 ps at SS | clock-report on R4 |
-| Gray bus spread and delay | 200 ps, 700 ps | 103 ps, 113 ps at SS, flat | gray-report on R4 (`runs/R4_gray_report.md`) |
-| flat setup and hold, both modes | >= 0 | setup +35.5 ps, hold +7.6 ps | flat-timing on R4 (`runs/R4_flat_timing.md`) |
-| static IR drop, top | 2.5% | VSS 3.41% at the SRAM row (open), VDD pass (R3: 4.41% and 3.52%) | signoff on R4 (top) |
+| core_clk insertion, flat | 595 ps | 552 ps at SS | clock-report on R8 (`runs/R8_clock_report.md`) |
+| core_clk skew across both levels | 100 ps | 121.1 ps at SS, 94.1 ps at FF (open; trial R5: 83.7 ps) | clock-report on R8 |
+| rx_clk insertion and skew | 595 ps, 80 ps | at most 257 ps, at most 17 ps at SS | clock-report on R8 |
+| Gray bus spread and delay | 200 ps, 700 ps | 100.9 ps, 112.7 ps at SS, flat | gray-report on R8 (`runs/R8_gray_report.md`) |
+| flat setup and hold, both modes | >= 0 | setup +44.4 ps; hold -0.6 ps (func) and -11.4 ps (shift) at FF on the configuration and scan inputs (open) | flat-timing on R8 (`runs/R8_flat_timing.md`) |
+| static IR drop, top | 2.5% | VSS 1.45%, VDD 1.20% (R4: 3.41% and 2.26%) | signoff on R8 (top) |
 | cells, four quads and the top | about 116,000 | about 148,000 at the smallest depth (24) | R1 |
 
 ## Status
@@ -77,12 +82,20 @@ Closed:
   every depth from 24 to 40.
 - The self-checking testbench (twelve runs) and its reference model.
   signoff's lock, design and bench pass at both levels, and mutants pass at
-  both (quad 27 of 30 and 19 of 20 on R3, the top's on R4).
+  both (quad 27 of 30 and 19 of 20 on R3, top 27 of 30 and 18 of 20 on R8).
 - The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks).
-- Flat timing across both levels in both modes at SS and FF on R4 (setup
-  +35.5 ps, hold +7.6 ps), with the quad's crossing section of each mode
-  applied flat, and the Gray buses (worst 113 ps of delay, 103 ps of
-  spread).
+- The top `sitka_cfe` on run R8: every sign-off check but `clocks` passes
+  (`runs/R8_top_signoff.txt`, `runs/R5_R6_top.rst` for runs R5 to R8).
+  Since R4, a supply grid with M8 and M9 at 2.0 um and the bumps on the
+  straps' crossings took the static drop from 3.41% to 1.45%; the rx port
+  buffers stand in a strip of rows under the quads, between each die pin and
+  its quad pin; and the quad's timing views carry the scan ports' shift arcs,
+  so that the 32 quad-fed scan outputs are timed in shift.
+- The quads' `core_clk` branches are a balanced repeater tree (the four
+  quads' latest registers within 8 ps of each other at SS in R8), and the
+  SRAM clock taps are set at SS.
+- The Gray buses (worst 112.7 ps of delay, 100.9 ps of spread, R8) and flat
+  setup in both modes (+44.4 ps at SS, R8).
 - Constraints for both levels in the `func` and `shift` modes, and the
   sign-off configuration.
 - The flow with our own floorplan, pin, power, scan and clock hooks, and our
@@ -90,37 +103,25 @@ Closed:
   share, a four-state run, a scan shift through all 36 chains, Gray buses,
   clocks and flat timing (each with a self-test).
 
-Open (each is in `signoff/pending` once a whole run has given its figure):
+Open (the misses of sign-off and of our own checks stand in
+`signoff/pending` with their figures):
 
-- The whole `signoff` run of the top (R4, `runs/R4_top_signoff.txt`;
-  `slack` fails there only on its stale pending row, which is gone). Open:
-  - `ir`: static drop on VSS 3.41% at `u_qbuf_3`'s SRAMs against 2.5%. R4's
-    wider and denser M5 straps took it from 4.41% (R3), and VDD now passes.
-    The SRAM row needs more supply metal, or the bumps over it nearer.
-  - `electrical`: 18 inputs of rx port buffers up to 420 ps of slew at SS.
-    The plan keeps the quads flush on the south edge with no rows in the
-    channels, so each port buffer stands in the bus channel, 90 um from its
-    die pin over the quad, and that net is driven by the specification's
-    BUFx4 at the pin. With a 20% slew margin (R3) the inputs passed and 8
-    buffer outputs missed, up to 365 ps. Rows in the channels (tried in R3)
-    overflowed global routing.
-  - `constrained`: the quad's timing view is written in the func mode, so its
-    scan ports have no arcs, and the 32 top scan outputs fed by quad chains
-    are unconstrained in shift. The quad's own shift run times those chains,
-    and the scan shift simulation flushes them; a view with scan arcs is not
-    written yet.
-  The hand-off views (`make handoff`, with `make top-views` for the top's
-  own) come after the top passes.
-- `core_clk` skew across both levels is 180 ps at SS and 107 ps at FF
-  against 100 ps (R4). The registers of both levels span 107 ps at SS (92 ps
-  in R3): quad 0 sits 20 ps behind the other quads and the top's registers
-  about 35 ps ahead of the quads'. The SRAM clock pins hang on early taps by
-  design (about 50 ps at FF ahead of their registers) and reach down to
-  334 ps at SS, so counted with them the skew fails further. Insertion
-  (514 ps) and the rx trees (at most 17 ps of skew) pass.
-- The quad's hand-off views are rewritten only when their stage or
-  settings change, not when `write_views.tcl` itself does, so after an edit
-  of that script they must be removed by hand.
+- `clocks` at the top (R8): 38 of 380 port registers, the configuration
+  unit's input registers the worst, sit up to 65 ps from the mean clock
+  arrival at SS (limit 50), and one egress register's clock pin has
+  60.05 ps of slew at TT (limit 60). A few leaves of the top's register tree
+  arrive late, and neither of our post-tree trims touched them. An ECO that
+  moves those registers to an earlier tap was not run.
+- `core_clk` skew across both levels, 121.1 ps at SS and 94.1 ps at FF
+  against 100 ps (R8). Six leaves of the top's register tree arrive at 544
+  to 552 ps, where the quads' registers end at 506 ps. The trial run R5,
+  with the quads flush on the core's edge, read 83.7 ps, and moving the
+  quads up for the port-buffer strip gave a different register tree.
+- Flat hold at FF on the configuration and scan inputs: -0.6 ps in func and
+  -11.4 ps in shift (R8, 8 endpoints). Sign-off's own hold, timed with the
+  quad's views, passes; flat, the inputs' reference mean probably includes
+  the quads' registers.
+- The top's hand-off views (`make handoff`) have not been built on R8.
 - Another mutant draw (`--seed 2`) gave 22 of 30 and 10 of 20 at the quad
   before `test=frame_faults`, so the bench is still weak on traffic that a
   checker must reject. The bench now holds twelve runs, signoff's most.
@@ -156,6 +157,6 @@ the build machine.
 | `make unit`, `make formal` | unit tests, and the Gray proof for every depth |
 | `make quad-place`, `make top-final` | the flow by stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`) |
 | `make checks`, `make timing-reports` | our own checks and timing reports |
-| `make handoff` | GDS, LEF, Liberty, netlist, SDC and pin order of both levels; the top's own views have no flow target yet, so this stops at the top (open) |
+| `make handoff` | GDS, LEF, Liberty (with the scan ports' shift arcs), netlist, SPEF, SDC and pin order of both levels |
 
 Build output goes to `build/`, which may be a link to a scratch disk.
