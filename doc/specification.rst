@@ -849,9 +849,12 @@ The die is an L, the bounding box W by H less a northwest notch of 0.45 W by
 area. If a flow step cannot take a rectilinear die, the notch becomes a hard
 placement and routing blockage of the bounding box, and the README says so.
 
-* The four quads sit in one row on the south edge, flush with the core's
-  south edge, quad 0 at the west, with plain channels of at most 12 um
-  between them and no rows in the channels.
+* The four quads sit in one row on the south edge, quad 0 at the west, with
+  plain channels of at most 12 um between them and no rows in the channels.
+  They stand 1.35 um above the core's south edge. The three rows under them
+  hold the rx port buffers, each between its die pin and the quad pin above
+  it, because sign-off wants a buffer at every switching port and takes a
+  hardened block's pin for logic. An M6 supply pair runs along those rows.
 * Each lane's pins sit directly under its lane, in the SerDes row's lane
   order from west to east, so an rx clock runs only a few microns from the
   die pin to its quad.

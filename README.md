@@ -98,6 +98,10 @@ Closed:
   setup in both modes (+44.4 ps at SS, R8).
 - Constraints for both levels in the `func` and `shift` modes, and the
   sign-off configuration.
+- The hand-off views of both levels (`make handoff`, built on R3's quad and
+  R8's top): GDS, LEF, Liberty for SS, TT and FF with the scan ports' shift
+  arcs, netlist, SPEF, SDC and pin order. Their content was not compared
+  with anything beyond the sign-off runs.
 - The flow with our own floorplan, pin, power, scan and clock hooks, and our
   own checks: placed floorplan and scan targets (with a self-test), SLVT
   share, a four-state run, a scan shift through all 36 chains, Gray buses,
@@ -121,7 +125,6 @@ Open (the misses of sign-off and of our own checks stand in
   -11.4 ps in shift (R8, 8 endpoints). Sign-off's own hold, timed with the
   quad's views, passes; flat, the inputs' reference mean probably includes
   the quads' registers.
-- The top's hand-off views (`make handoff`) have not been built on R8.
 - Another mutant draw (`--seed 2`) gave 22 of 30 and 10 of 20 at the quad
   before `test=frame_faults`, so the bench is still weak on traffic that a
   checker must reject. The bench now holds twelve runs, signoff's most.
