@@ -137,10 +137,12 @@ Die outline (run R1): an L, the bounding box of 432.864 x 227.340 um
 for the clock synthesizer, 76,260 um2 in all. Each quad is 98.496 x 87.750 um.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
-8556650 with an empty HOME, in about ten minutes on seven cores: unit tests,
+9063974 with an empty HOME, in about 15 minutes on five cores: unit tests,
 lock, design, bench and mutants at both levels, the quad's flow through
 placement with the placed-design check and its self-test, and the early
-checks of both levels.
+checks of both levels. A whole `make signoff` from a clean checkout was
+started on commit 15f2fda and stopped during the quad's routing, because
+that commit's top failed sign-off; it has not been run on the current flow.
 
 ## Tools
 
