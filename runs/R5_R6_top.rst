@@ -170,8 +170,11 @@ Open after R8
 
 * ``clocks``: 38 port registers up to 65 ps from the mean (limit 50), and
   one egress register's clock pin at 60.05 ps of slew at TT (limit 60). The
-  late registers need a tap earlier in the tree, by an ECO on the routed
-  layout, or a tree that balances them. Neither was run.
+  configuration unit's input registers hang on ``clkbuf_4_11__f_clk_regs``,
+  which drives 19 leaf buffers and 71 fF (read in sign-off's hold path at
+  FF), as R7's late registers hung on a net of 20. The next step is to split
+  tree nets by load as well as by estimated slew, or to move those registers
+  to an earlier tap by an ECO on the routed layout. Neither was run.
 * ``core_clk`` skew across both levels, 121.1 ps at SS, from the late
   leaves. R5's trial, with the quads flush on the core's edge, read 83.7 ps.
 * Flat hold at FF on the configuration and scan inputs, -0.6 ps in func and
