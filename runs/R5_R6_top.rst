@@ -172,9 +172,15 @@ Open after R8
   one egress register's clock pin at 60.05 ps of slew at TT (limit 60). The
   configuration unit's input registers hang on ``clkbuf_4_11__f_clk_regs``,
   which drives 19 leaf buffers and 71 fF (read in sign-off's hold path at
-  FF), as R7's late registers hung on a net of 20. The next step is to split
-  tree nets by load as well as by estimated slew, or to move those registers
-  to an earlier tap by an ECO on the routed layout. Neither was run.
+  FF), as R7's late registers hung on a net of 20. A trial after R8 moved
+  each leaf more than 12 ps behind the ungated mean up one level, right
+  after the SRAM taps. It found only two such leaves there, although the
+  estimate at the end of the tree stage still showed the late leaves, 20 to
+  30 ps behind the mean. So they fall behind in a later step of that stage
+  (the gated-branch, quad-branch and block-latency trims, or the hold repair
+  and legalization after them), and which one was not found. The trial was
+  not routed, and its script is not kept. An ECO that moves those registers
+  to an earlier tap on the routed layout was not run either.
 * ``core_clk`` skew across both levels, 121.1 ps at SS, from the late
   leaves. R5's trial, with the quads flush on the core's edge, read 83.7 ps.
 * Flat hold at FF on the configuration and scan inputs, -0.6 ps in func and
