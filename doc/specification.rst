@@ -967,6 +967,12 @@ total (limit)               595 ps          100 ps
   keeps more than 1.3 ns in hand.
 * Sign-off holds each port register within 50 ps of the mean clock arrival
   (118 ps for an rx clock), so no port register may sit on an early tap.
+* The register tree is balanced on the placement estimate, which reads a
+  long, heavily loaded tree net at a third of its routed delay. At global
+  route the port registers are measured again, and any leaf that holds one
+  more than 30 ps after the mean at SS or FF moves to a copy of its parent
+  net's driver, placed among those leaves. A leaf whose clock pins read
+  over 60 ps of slew at SS gives its far half to a copy of its own driver.
 * Our script measures each clock's insertion and skew flat,
   across both levels.
 

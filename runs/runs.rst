@@ -197,3 +197,13 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 0 (router), drc pass
      - 3,229 (own cells)
      - commit 9063974, quad of R3
+   * - R9
+     - sitka_cfe
+     - GDS, whole signoff run (SIGNOFF PASS, 30 checks)
+     - 0 (worst +35 signoff)
+     - 0
+     - +5.8
+     - 0
+     - 0 (router), drc pass
+     - 3,231 (own cells)
+     - commit bf63a7a, quad of R3

@@ -13,20 +13,16 @@ the configuration unit.
 
 ![The routed top: the L-shaped die with the four quads on the south edge and the twelve SRAMs along the east arm](runs/sitka_cfe_route.png)
 
-The design is **not signed off** as a whole. The RTL is frozen at commit
-89614ad. The partition `cfe_quad` is signed off: its whole `signoff` run on
-run R3 says SIGNOFF PASS with 26 checks, DRC, LVS, equivalence, gate-level
-simulation, setup and hold in both modes at every corner, power, IR drop and
-mutants among them. The top `sitka_cfe`, rebuilt on that quad (run R8,
-commit 9063974), passes every check but one: DRC, LVS, equivalence,
-gate-level simulation, setup and hold in both modes at every corner, slew
-and port buffers, constrained endpoints in both modes, static IR drop, and
-the 850 Mchar/s goal among them. It fails `clocks`, on 38 port registers up
-to 65 ps from the mean clock arrival (limit 50) and one clock pin at
-60.05 ps of slew (limit 60). Our own flat reports are open on `core_clk`
-skew across both levels (121 ps against 100) and on hold at FF at the
-configuration and scan inputs (see Status and `signoff/pending`). The
-picture is the top of run R8.
+Both levels are signed off by the `signoff` command. The RTL is frozen at
+commit 89614ad. The partition `cfe_quad` says SIGNOFF PASS with 26 checks
+on run R3, and the top `sitka_cfe`, built on that quad, says SIGNOFF PASS
+with 29 checks on run R9 (commit bf63a7a): DRC, LVS, equivalence,
+gate-level simulation, setup and hold in both modes at every corner, clocks,
+slew and port buffers, constrained endpoints, static IR drop, mutants and
+the 850 Mchar/s goal among them. Of our own checks, flat timing across both
+levels is open on hold at FF in the `shift` mode, where the scan and
+configuration inputs miss by up to 11.4 ps (see Status and
+`signoff/pending`). The picture is the top of run R9.
 
 ## Targets and results
 
@@ -40,35 +36,36 @@ typical view only.
 | sustained rate per client | 850 Mchar/s | 850 | bench `test=workload`, e798c71 |
 | bench runs on RTL | all pass | 12 of 12 | signoff bench on R2, 1d3a219 |
 | line and branch coverage | 90% | 99.8% lines, 99.2% branches | signoff coverage, 89614ad |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff on R8 (top) |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff on R9 (top) |
 | mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on R3 |
 | setup at SS, quad | WNS >= 0 | +166 ps | signoff on R3 |
-| setup at SS, top | WNS >= 0 | +38 ps | signoff on R8 (top) |
-| hold, top, both modes | >= 0 | +6.5 ps | signoff on R8 (top) |
-| slew, top | 320 ps | none over | signoff on R8 (top) |
+| setup at SS, top | WNS >= 0 | +34.6 ps | signoff on R9 (top) |
+| hold, top, both modes | >= 0 | +5.8 ps (shift, FF) | signoff on R9 (top) |
+| slew, top | 320 ps | none over | signoff on R9 (top) |
 | hold, quad, both modes | >= 0 | +7 ps (FF) | signoff on R3 |
 | slew, quad | 320 ps | none over | signoff on R3 |
 | port buffers, quad | every switching port | all | signoff on R3 |
-| port buffers, top | every switching port | all | signoff on R8 (top) |
-| port registers' clock, top | within 50 ps of the mean | 38 of 380 over, up to 65 ps (open) | signoff on R8 (top) |
-| global route overflow | 0 | 0 at both levels | R3 quad, R8 top |
-| router violations | 0 | 0 at both levels | R3 quad, R8 top |
+| port buffers, top | every switching port | all | signoff on R9 (top) |
+| port registers' clock, top | within 50 ps of the mean | none over, worst +23.6 ps at SS (R8: 38 over, up to 65 ps) | signoff on R9 (top) |
+| register clock-pin slew at TT, top | 60 ps | 43.3 ps (R8: 60.05 ps) | signoff on R9 (top) |
+| global route overflow | 0 | 0 at both levels | R3 quad, R9 top |
+| router violations | 0 | 0 at both levels | R3 quad, R9 top |
 | whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff on R3 (`runs/R3_quad_signoff.txt`) |
-| whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, `clocks` fails (open) | signoff on R8 (top, `runs/R8_top_signoff.txt`) |
-| DRC, LVS, routing, top | clean | pass | signoff on R8 (top) |
-| equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R8 (top, `runs/R8_top_signoff.txt`) |
-| power, top workload | | 153.0 mW at TT | signoff on R8 (top) |
-| unconstrained endpoints, top | none | none in either mode | signoff on R8 (top) |
+| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff on R9 (top, `runs/R9_top_signoff.txt`) |
+| DRC, LVS, routing, top | clean | pass | signoff on R9 (top) |
+| equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R9 (top, `runs/R9_top_signoff.txt`) |
+| power, top workload | | 152.9 mW at TT | signoff on R9 (top) |
+| unconstrained endpoints, top | none | none in either mode | signoff on R9 (top) |
 | static IR drop, quad | 0.5% | pass | signoff on R3 |
 | power, quad workload | | 9.63 mW at TT | signoff on R3 |
 | quad starting utilization | 58% | 57.5% | check-placed, R1 |
 | SLVT share | at most 32% | quad 8.8% (R3), top 8.1% (R1) | check-slvt |
-| core_clk insertion, flat | 595 ps | 552 ps at SS | clock-report on R8 (`runs/R8_clock_report.md`) |
-| core_clk skew across both levels | 100 ps | 121.1 ps at SS, 94.1 ps at FF (open; trial R5: 83.7 ps) | clock-report on R8 |
-| rx_clk insertion and skew | 595 ps, 80 ps | at most 257 ps, at most 17 ps at SS | clock-report on R8 |
-| Gray bus spread and delay | 200 ps, 700 ps | 100.9 ps, 112.7 ps at SS, flat | gray-report on R8 (`runs/R8_gray_report.md`) |
-| flat setup and hold, both modes | >= 0 | setup +44.4 ps; hold -0.6 ps (func) and -11.4 ps (shift) at FF on the configuration and scan inputs (open) | flat-timing on R8 (`runs/R8_flat_timing.md`) |
-| static IR drop, top | 2.5% | VSS 1.45%, VDD 1.20% (R4: 3.41% and 2.26%) | signoff on R8 (top) |
+| core_clk insertion, flat | 595 ps | 510.8 ps at SS | clock-report on R9 (`runs/R9_clock_report.md`) |
+| core_clk skew across both levels | 100 ps | 79.2 ps at SS, 57.0 ps at FF (R8: 121.1 ps at SS) | clock-report on R9 |
+| rx_clk insertion and skew | 595 ps, 80 ps | at most 257 ps, at most 17 ps at SS | clock-report on R9 |
+| Gray bus spread and delay | 200 ps, 700 ps | 100.9 ps, 112.7 ps at SS, flat | gray-report on R9 (`runs/R9_gray_report.md`) |
+| flat setup and hold, both modes | >= 0 | setup +43.4 ps; hold +1.1 ps in func, -11.4 ps in shift at FF on the scan and configuration inputs (open) | flat-timing on R9 (`runs/R9_flat_timing.md`) |
+| static IR drop, top | 2.5% | VSS 1.45%, VDD 1.20% (R4: 3.41% and 2.26%) | signoff on R9 (top) |
 | cells, four quads and the top | about 116,000 | about 148,000 at the smallest depth (24) | R1 |
 
 ## Status
@@ -82,24 +79,29 @@ Closed:
   every depth from 24 to 40.
 - The self-checking testbench (twelve runs) and its reference model.
   signoff's lock, design and bench pass at both levels, and mutants pass at
-  both (quad 27 of 30 and 19 of 20 on R3, top 27 of 30 and 18 of 20 on R8).
+  both (quad 27 of 30 and 19 of 20 on R3, top 27 of 30 and 18 of 20 on R9).
 - The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks).
-- The top `sitka_cfe` on run R8: every sign-off check but `clocks` passes
-  (`runs/R8_top_signoff.txt`, `runs/R5_R6_top.rst` for runs R5 to R8).
-  Since R4, a supply grid with M8 and M9 at 2.0 um and the bumps on the
-  straps' crossings took the static drop from 3.41% to 1.45%; the rx port
-  buffers stand in a strip of rows under the quads, between each die pin and
-  its quad pin; and the quad's timing views carry the scan ports' shift arcs,
-  so that the 32 quad-fed scan outputs are timed in shift.
-- The quads' `core_clk` branches are a balanced repeater tree (the four
-  quads' latest registers within 8 ps of each other at SS in R8), and the
-  SRAM clock taps are set at SS.
-- The Gray buses (worst 112.7 ps of delay, 100.9 ps of spread, R8) and flat
-  setup in both modes (+44.4 ps at SS, R8).
+- The top `sitka_cfe`: SIGNOFF PASS on run R9 (29 checks,
+  `runs/R9_top_signoff.txt`; `runs/R9_top.rst`, and `runs/R5_R6_top.rst`
+  for runs R5 to R8). Since R4, a supply grid with M8 and M9 at 2.0 um and
+  the bumps on the straps' crossings took the static drop from 3.41% to
+  1.45%; the rx port buffers stand in a strip of rows under the quads,
+  between each die pin and its quad pin; and the quad's timing views carry
+  the scan ports' shift arcs, so that the 32 quad-fed scan outputs are timed
+  in shift.
+- Clocks. The quads' `core_clk` branches are a balanced repeater tree, the
+  SRAM clock taps are set at SS, and at global route every leaf that holds
+  a port register more than 30 ps after the mean moves to a copy of its
+  parent net's driver (R9). `core_clk` skew across both levels is 79.2 ps
+  at SS (limit 100), and sign-off's port registers lie within 23.6 ps of
+  the mean (limit 50).
+- The Gray buses (worst 112.7 ps of delay, 100.9 ps of spread, R9), flat
+  setup in both modes (+43.4 ps at SS) and flat hold in `func` (+1.1 ps at
+  FF, R9).
 - Constraints for both levels in the `func` and `shift` modes, and the
   sign-off configuration.
 - The hand-off views of both levels (`make handoff`, built on R3's quad and
-  R8's top): GDS, LEF, Liberty for SS, TT and FF with the scan ports' shift
+  R9's top): GDS, LEF, Liberty for SS, TT and FF with the scan ports' shift
   arcs, netlist, SPEF, SDC and pin order. Their content was not compared
   with anything beyond the sign-off runs.
 - The flow with our own floorplan, pin, power, scan and clock hooks, and our
@@ -107,24 +109,21 @@ Closed:
   share, a four-state run, a scan shift through all 36 chains, Gray buses,
   clocks and flat timing (each with a self-test).
 
-Open (the misses of sign-off and of our own checks stand in
-`signoff/pending` with their figures):
+Open (the misses of our own checks stand in `signoff/pending` with their
+figures):
 
-- `clocks` at the top (R8): 38 of 380 port registers, the configuration
-  unit's input registers the worst, sit up to 65 ps from the mean clock
-  arrival at SS (limit 50), and one egress register's clock pin has
-  60.05 ps of slew at TT (limit 60). A few leaves of the top's register tree
-  arrive late, and neither of our post-tree trims touched them. An ECO that
-  moves those registers to an earlier tap was not run.
-- `core_clk` skew across both levels, 121.1 ps at SS and 94.1 ps at FF
-  against 100 ps (R8). Six leaves of the top's register tree arrive at 544
-  to 552 ps, where the quads' registers end at 506 ps. The trial run R5,
-  with the quads flush on the core's edge, read 83.7 ps, and moving the
-  quads up for the port-buffer strip gave a different register tree.
-- Flat hold at FF on the configuration and scan inputs: -0.6 ps in func and
-  -11.4 ps in shift (R8, 8 endpoints). Sign-off's own hold, timed with the
-  quad's views, passes; flat, the inputs' reference mean probably includes
-  the quads' registers.
+- Flat hold at FF in `shift` on the scan and configuration inputs: -11.4 ps
+  from `scan_in_2` to `u_csr.drop_count[233]`, 7 endpoints (R9). The inputs
+  count from the register nearest the mean clock arrival. Flat, that mean
+  takes in the quads' 12,652 registers and the reference is a register in
+  `u_quad_1` at 300.9 ps, while the top's captures arrive at about 376 ps.
+  Sign-off, which sees the top's registers alone (a mean of 339 ps for
+  `scan_clk` at FF), passes. About 12 ps more hold delay on those inputs
+  would close it, and was not added.
+- Mutants that survive the default draw while the check passes: at the top
+  numbers 3, 9, 20, 106 and 110, at the quad 18, 19, 22 and 104 (listed in
+  `runs/R9_top_signoff.txt` and `runs/M1_quad_signoff.txt`). Each needs a
+  better test or a written reason why none applies.
 - Another mutant draw (`--seed 2`) gave 22 of 30 and 10 of 20 at the quad
   before `test=frame_faults`, so the bench is still weak on traffic that a
   checker must reject. The bench now holds twelve runs, signoff's most.
