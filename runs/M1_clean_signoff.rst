@@ -33,3 +33,22 @@ compare them further. The lock check has nothing to judge in a clone outside the
 project's own folder, so it reads N/A there.
 
 Our own checks and timing reports then ran in the same ``make signoff``:
+
+=====================  ========================================================
+check                  result in M1
+=====================  ========================================================
+placed quad            PASS, utilization 57.4%, 8 chains (self-test fails the
+                       damaged quad)
+SLVT share             PASS, quad 8.8%, top 6.1% (limit 32%)
+four-state run         PASS (self-test fails without ``core_rst_n``)
+scan shift             PASS, 8 quad and 36 top chains (self-test finds the
+                       broken chain)
+Gray buses             PASS, worst delay 112.7 ps, spread 100.9 ps
+clocks, flat           PASS, ``core_clk`` insertion 510.8 ps, skew 79.2 ps
+flat timing            FAIL, hold -11.4 ps at FF in shift, 7 endpoints
+=====================  ========================================================
+
+So ``make signoff`` ended with an error, on flat timing alone, which is
+open in ``signoff/pending``. Every figure equals the main build's R9.
+M1 took about three hours, the quad's flow and sign-off about 70 minutes
+of it, while other runs shared the machine.
