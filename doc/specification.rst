@@ -1096,9 +1096,12 @@ down is delivered, and that the outputs are stable while valid and not ready.
        units are added or removed, at least two fill words remain before
        each SOF, and the error counters stay 0.
    * - ``test=line_errors``
-     - Code violations, disparity errors, loss of sync and realignment after
-       a bit slip. CV_COUNT, DE_COUNT and LOS_COUNT read back, and
-       ``ERR_CHAR`` in place of each bad character.
+     - From power-up with comma-free data at bit phases 1 to 16, exactly
+       three GbE idles must bring each lane to SYNC, and six more must leave
+       the protocol at 0 after the first window. Then code violations,
+       disparity errors, loss of sync and realignment after a bit slip.
+       CV_COUNT, DE_COUNT and LOS_COUNT read back, and ``ERR_CHAR`` in place
+       of each bad character.
    * - ``test=resets``
      - Each reset alone in mid-traffic at its minimum length
        (``core_rst_n``, one ``rx_rst_n_n``, LANE_CTRL.lane_reset), a stopped

@@ -90,6 +90,11 @@ package cfe_client_gen_pkg;
     // The gaps between commas are then even and odd in turn, and the aligner
     // must still reach sync on its third comma at the locked offset.
     int opening_groups = 0;
+    // While plain_data is set, the line carries data words without a comma.
+    // comma_words GbE idle words go out first at the next refill, so that the
+    // receiver sees exactly that many commas.
+    bit plain_data = 0;
+    int comma_words = 0;
 
     function new(int lane_number, client_ref scoreboard);
       lane = lane_number;
@@ -211,6 +216,14 @@ package cfe_client_gen_pkg;
     endfunction
 
     function void refill();
+      if (plain_data) begin
+        for (int i = 0; i < comma_words; i++)
+          add_word(gbe_i2(), 0, 0, 0, SPECIAL_GBE_IDLE);
+        comma_words = 0;
+        for (int i = 0; i < 4; i++)
+          add_word(random_word(), 0, 0, 1);
+        return;
+      end
       if (opening_idles > 0) begin
         for (int i = 0; i < opening_idles; i++)
           add_word({K28_5, K28_5}, 1, 1);

@@ -1105,6 +1105,8 @@ module sitka_cfe_tb;
   // The last lane of each quad carries GbE, the others FC.
   task automatic test_line_errors();
     logic [31:0] count;
+    logic [31:0] status;
+    real released;
     int sent_cv [16];
     int sent_de [16];
     real offset [16];
@@ -1116,8 +1118,41 @@ module sitka_cfe_tb;
                      client_type == FC8G);
       generator[lane].frame_min = 200;
       generator[lane].frame_max = 600;
+      generator[lane].plain_data = 1;
+      generator[lane].plan.delete();
+      generator[lane].set_phase(lane + 1);
     end
-    power_up(1);
+    power_up(0);
+
+    // SYNC ON THE THIRD COMMA
+    // The lines carry data words alone until the lanes have left reset, then
+    // three GbE idle words at one offset and data again. Lanes take bit phases
+    // 1 to 16, so that the commas never arrive on the word boundary.
+    released = now();
+    #300;
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].comma_words = 3;
+    #200;
+
+    // Six more idles make at most seven words in sync, one short of a GbE
+    // decision, whichever windows they fall in and whichever comma word first
+    // carries sync. Each lane gets them right after its check, to keep them
+    // in its first window where possible. The data that follows has no
+    // comma, so the protocol must stay 0 once the slowest lane has closed
+    // its first window.
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LANE_STATUS, status);
+      if (status[0] || !status[1])
+        fail($sformatf("lane %0d LANE_STATUS %08h: no sync after three commas at one offset", lane, status));
+      generator[lane].comma_words = 6;
+    end
+    #(released + 256 * NOMINAL_NS[GBE] + 1500.0 - now());
+    for (int lane = 0; lane < 16; lane++)
+      expect_protocol(lane, 0, "after at most seven idles in sync");
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].plain_data = 0;
+    force_types();
+
     wait_running(16'hFFFF, 6000.0);
     for (int lane = 0; lane < 16; lane++)
       clear_counters(lane);

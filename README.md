@@ -135,13 +135,18 @@ Die outline (run R1): an L, the bounding box of 432.864 x 227.340 um
 (98,407 um2) less the northwest notch of 194.832 x 113.670 um (22,147 um2)
 for the clock synthesizer, 76,260 um2 in all. Each quad is 98.496 x 87.750 um.
 
+`make signoff` rebuilt both levels from a clean checkout to GDS in run M1
+(`runs/M1_clean_signoff.rst`): a fresh clone built the quad at commit
+454b328 and, moved to 9c2ffcd, whose quad inputs are the same, built the
+top and ran both sign-offs and our own checks. Both levels said SIGNOFF
+PASS, the final netlists equal R3's and R9's byte for byte, and the target
+ended with an error on flat timing alone.
+
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
 9063974 with an empty HOME, in about 15 minutes on five cores: unit tests,
 lock, design, bench and mutants at both levels, the quad's flow through
 placement with the placed-design check and its self-test, and the early
-checks of both levels. A whole `make signoff` from a clean checkout was
-started on commit 15f2fda and stopped during the quad's routing, because
-that commit's top failed sign-off; it has not been run on the current flow.
+checks of both levels.
 
 ## Tools
 
