@@ -30,7 +30,8 @@ The final netlists of both levels are byte for byte those of R3 and R9. The
 GDS files have the same sizes and differ in 1,480 bytes (quad) and 1,332
 bytes (top), which we take to be the structures' time stamps. We did not
 compare them further. The lock check has nothing to judge in a clone outside the
-project's own folder, so it reads N/A there.
+project's own folder, so it reads N/A there, and its line is left out of
+the two excerpts.
 
 Our own checks and timing reports then ran in the same ``make signoff``:
 

@@ -35,8 +35,8 @@ typical view only.
 |---|---|---|---|
 | sustained rate per client | 850 Mchar/s | 850 | bench `test=workload`, e798c71 |
 | bench runs on RTL | all pass | 12 of 12 | signoff bench on R2, 1d3a219 |
-| line and branch coverage | 90% | 99.8% lines, 99.2% branches | signoff coverage, 89614ad |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff on R9 (top) |
+| line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage, top, b31af48 |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on R9 (top), bench of b31af48 |
 | mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on R3 |
 | setup at SS, quad | WNS >= 0 | +166 ps | signoff on R3 |
 | setup at SS, top | WNS >= 0 | +34.6 ps | signoff on R9 (top) |
@@ -50,8 +50,8 @@ typical view only.
 | register clock-pin slew at TT, top | 60 ps | 43.3 ps (R8: 60.05 ps) | signoff on R9 (top) |
 | global route overflow | 0 | 0 at both levels | R3 quad, R9 top |
 | router violations | 0 | 0 at both levels | R3 quad, R9 top |
-| whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff on R3 (`runs/R3_quad_signoff.txt`) |
-| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff on R9 (top, `runs/R9_top_signoff.txt`) |
+| whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff on R3 (`runs/R3_quad_signoff.txt`), again on b31af48 (`runs/final_quad_signoff.txt`) |
+| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff on R9 (top, `runs/R9_top_signoff.txt`), again on b31af48 (`runs/final_top_signoff.txt`) |
 | DRC, LVS, routing, top | clean | pass | signoff on R9 (top) |
 | equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R9 (top, `runs/R9_top_signoff.txt`) |
 | power, top workload | | 152.9 mW at TT | signoff on R9 (top) |
@@ -79,7 +79,8 @@ Closed:
   every depth from 24 to 40.
 - The self-checking testbench (twelve runs) and its reference model.
   signoff's lock, design and bench pass at both levels, and mutants pass at
-  both (quad 27 of 30 and 19 of 20 on R3, top 27 of 30 and 18 of 20 on R9).
+  both (quad 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20, on commit
+  b31af48).
 - The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks).
 - The top `sitka_cfe`: SIGNOFF PASS on run R9 (29 checks,
   `runs/R9_top_signoff.txt`; `runs/R9_top.rst`, and `runs/R5_R6_top.rst`
@@ -120,13 +121,31 @@ figures):
   Sign-off, which sees the top's registers alone (a mean of 339 ps for
   `scan_clk` at FF), passes. About 12 ps more hold delay on those inputs
   would close it, and was not added.
-- Mutants that survive the default draw while the check passes: at the top
-  numbers 3, 9, 20, 106 and 110, at the quad 18, 19, 22 and 104 (listed in
-  `runs/R9_top_signoff.txt` and `runs/M1_quad_signoff.txt`). Each needs a
-  better test or a written reason why none applies.
-- Another mutant draw (`--seed 2`) gave 22 of 30 and 10 of 20 at the quad
-  before `test=frame_faults`, so the bench is still weak on traffic that a
-  checker must reject. The bench now holds twelve runs, signoff's most.
+- Mutants that survive the default draw while the check passes (top and
+  quad runs on commit b31af48). Two more were caught by the three-comma and
+  seven-idle checks in `test=line_errors`, and for the rest no legal
+  stimulus was found:
+  - quad 22 (`candidate_last` bit 0 inverted while no type is ready), quad
+    104 (`status_start` with `!rx_reset` stuck at 1) and top 110 (a lane
+    counter's reset value) are, by our reading of the RTL, equivalent in
+    every legal use: the first
+    flips an even number of times between the values read, the second
+    starts transfers that carry only zeros while the core side is down, and
+    the third is written over from the third reset cycle of an 8-cycle
+    minimum reset;
+  - top 9 (the quad arbiter's last grant after reset) changes only the
+    order in which lanes are served, each within 4 cycles, and the
+    specification sets no latency that fine;
+  - quad 19 and top 3 (`image_down` in the elastic buffer) delay a restart
+    after a rate change by a few to about 24 core cycles, and quad 18
+    (`repeat_bound` bit 0 stuck at 0) allows a repeat at a fill of 8, which
+    the specification forbids. Both need a cycle-exact model of the buffer's
+    fill, which the scoreboard does not have, and stay uncaught.
+- Another mutant draw (`--seed 2`) gives 19 of 30 at the top (bar 26),
+  with the bench before and after the change above alike, and gave 22 of
+  30 and 10 of 20 at the quad before `test=frame_faults`. So the bench is
+  still weak on traffic that a checker must reject. It holds twelve runs,
+  signoff's most.
 - The bench accepts a block that was on its way when an rx reset started for
   2 us after the reset, so stale data on a lane that has delivered nothing yet
   is caught only after that window.
@@ -143,10 +162,10 @@ PASS, the final netlists equal R3's and R9's byte for byte, and the target
 ended with an error on flat timing alone.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
-9063974 with an empty HOME, in about 15 minutes on five cores: unit tests,
-lock, design, bench and mutants at both levels, the quad's flow through
-placement with the placed-design check and its self-test, and the early
-checks of both levels.
+b31af48 with an empty HOME, in about 14 minutes on seven cores beside a
+sign-off run: unit tests, lock, design, bench and mutants at both levels,
+the quad's flow through placement with the placed-design check and its
+self-test, and the early checks of both levels.
 
 ## Tools
 
@@ -169,3 +188,7 @@ the build machine.
 | `make handoff` | GDS, LEF, Liberty (with the scan ports' shift arcs), netlist, SPEF, SDC and pin order of both levels |
 
 Build output goes to `build/`, which may be a link to a scratch disk.
+The top's sign-off reads the quad's last sign-off run for its `levels`
+check and for the quads' power, so the quad's run must have ended before
+the top's starts. Run side by side, the top failed `levels` and counted the
+quads without their power (114.4 mW against 152.9 mW).
