@@ -264,6 +264,33 @@ puts "Late clock leaves: after, highest clock pin slews at SS: [eco_clock_slews]
 # repair run once more here, each followed by legalization and an
 # incremental route of the changed nets, as ORFS does.
 global_route -start_incremental
+
+# CONFIGURATION AND SCAN INPUT DELAY
+# Flat across both levels, the configuration and scan inputs count from the
+# mean clock arrival over the quads' registers as well as the top's. At FF
+# in shift that reference sat about 40 ps ahead of the top's mean in run R9,
+# and flat hold missed by up to 11.4 ps there. Each register behind one of
+# those inputs takes a BUFx2 delay buffer at its data pin, about 15 ps at FF,
+# which their setup slack (over 180 ps at SS) covers.
+set delay_pins [dict create]
+foreach port [get_ports {cfg_req_data* scan_in_*}] {
+  foreach path [find_timing_paths -from $port -path_delay min -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set inst [$pin instance]
+    if { $inst != "NULL" && [eco_is_register [sta::sta_to_db_inst $inst]] } {
+      dict set delay_pins [get_full_name $pin] $pin
+    }
+  }
+}
+# insert_buffer crashes naming its own buffer in this flat netlist, so
+# each buffer and net is named here.
+set index 0
+dict for {name pin} $delay_pins {
+  incr index
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name input_delay_$index -net_name input_delay_${index}_net
+}
+puts "Input delay: [dict size $delay_pins] register pins behind configuration and scan inputs"
+
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_design.rpt
