@@ -199,7 +199,7 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - commit 9063974, quad of R3
    * - R9
      - sitka_cfe
-     - GDS, whole signoff run (SIGNOFF PASS, 30 checks)
+     - GDS, whole signoff run (SIGNOFF PASS, 29 checks)
      - 0 (worst +35 signoff)
      - 0
      - +5.8
@@ -207,3 +207,13 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 0 (router), drc pass
      - 3,231 (own cells)
      - commit bf63a7a, quad of R3
+   * - R10
+     - sitka_cfe
+     - GDS, whole signoff run (SIGNOFF PASS, 29 checks)
+     - 0 (worst +34 signoff)
+     - 0
+     - +23.9
+     - 0
+     - 0 (router), drc pass
+     - 3,234 (own cells)
+     - commit 75acea2, quad of R3

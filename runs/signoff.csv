@@ -14,16 +14,16 @@ cfe_quad,synth_cells,30518
 cfe_quad,timed_endpoints,29356
 cfe_quad,wire_length_um,136552
 sitka_cfe,bench_client_mchar_per_s,850
-sitka_cfe,cell_area_um2,3231.25
+sitka_cfe,cell_area_um2,3233.87
 sitka_cfe,core_area_um2,95573.9
 sitka_cfe,die_area_um2,98407.3
 sitka_cfe,excepted_endpoints,38
 sitka_cfe,exceptions,11
-sitka_cfe,hold_slack_ns,0.005826
+sitka_cfe,hold_slack_ns,0.023885
 sitka_cfe,max_delays_ns,0.7
 sitka_cfe,period_ns,1
-sitka_cfe,power_mw,152.943
-sitka_cfe,setup_slack_ns,0.034638
+sitka_cfe,power_mw,152.944
+sitka_cfe,setup_slack_ns,0.033763
 sitka_cfe,synth_cells,12611
 sitka_cfe,timed_endpoints,18043
-sitka_cfe,wire_length_um,261137
+sitka_cfe,wire_length_um,261156

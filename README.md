@@ -16,13 +16,12 @@ the configuration unit.
 Both levels are signed off by the `signoff` command. The RTL is frozen at
 commit 89614ad. The partition `cfe_quad` says SIGNOFF PASS with 26 checks
 on run R3, and the top `sitka_cfe`, built on that quad, says SIGNOFF PASS
-with 29 checks on run R9 (commit bf63a7a): DRC, LVS, equivalence,
+with 29 checks on run R10 (commit 75acea2): DRC, LVS, equivalence,
 gate-level simulation, setup and hold in both modes at every corner, clocks,
 slew and port buffers, constrained endpoints, static IR drop, mutants and
-the 850 Mchar/s goal among them. Of our own checks, flat timing across both
-levels is open on hold at FF in the `shift` mode, where the scan and
-configuration inputs miss by up to 11.4 ps (see Status and
-`signoff/pending`). The picture is the top of run R9.
+the 850 Mchar/s goal among them. Our own checks pass too, flat timing
+across both levels included. The open items are weaknesses of the bench
+(see Status). The picture is the top of run R10.
 
 ## Targets and results
 
@@ -36,36 +35,36 @@ typical view only.
 | sustained rate per client | 850 Mchar/s | 850 | bench `test=workload`, e798c71 |
 | bench runs on RTL | all pass | 12 of 12 | signoff bench on R2, 1d3a219 |
 | line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage, top, b31af48 |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on R9 (top), bench of b31af48 |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on R10 (top) |
 | mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on R3 |
 | setup at SS, quad | WNS >= 0 | +166 ps | signoff on R3 |
-| setup at SS, top | WNS >= 0 | +34.6 ps | signoff on R9 (top) |
-| hold, top, both modes | >= 0 | +5.8 ps (shift, FF) | signoff on R9 (top) |
-| slew, top | 320 ps | none over | signoff on R9 (top) |
+| setup at SS, top | WNS >= 0 | +33.8 ps | signoff on R10 (top) |
+| hold, top, both modes | >= 0 | +23.9 ps (shift, FF) | signoff on R10 (top) |
+| slew, top | 320 ps | none over | signoff on R10 (top) |
 | hold, quad, both modes | >= 0 | +7 ps (FF) | signoff on R3 |
 | slew, quad | 320 ps | none over | signoff on R3 |
 | port buffers, quad | every switching port | all | signoff on R3 |
-| port buffers, top | every switching port | all | signoff on R9 (top) |
-| port registers' clock, top | within 50 ps of the mean | none over, worst +23.6 ps at SS (R8: 38 over, up to 65 ps) | signoff on R9 (top) |
-| register clock-pin slew at TT, top | 60 ps | 43.3 ps (R8: 60.05 ps) | signoff on R9 (top) |
-| global route overflow | 0 | 0 at both levels | R3 quad, R9 top |
-| router violations | 0 | 0 at both levels | R3 quad, R9 top |
+| port buffers, top | every switching port | all | signoff on R10 (top) |
+| port registers' clock, top | within 50 ps of the mean | none over, worst +23.6 ps at SS (R8: 38 over, up to 65 ps) | signoff on R10 (top) |
+| register clock-pin slew at TT, top | 60 ps | 42.0 ps (R8: 60.05 ps) | signoff on R10 (top) |
+| global route overflow | 0 | 0 at both levels | R3 quad, R10 top |
+| router violations | 0 | 0 at both levels | R3 quad, R10 top |
 | whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff on R3 (`runs/R3_quad_signoff.txt`), again on b31af48 (`runs/final_quad_signoff.txt`) |
-| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff on R9 (top, `runs/R9_top_signoff.txt`), again on b31af48 (`runs/final_top_signoff.txt`) |
-| DRC, LVS, routing, top | clean | pass | signoff on R9 (top) |
-| equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R9 (top, `runs/R9_top_signoff.txt`) |
-| power, top workload | | 152.9 mW at TT | signoff on R9 (top) |
-| unconstrained endpoints, top | none | none in either mode | signoff on R9 (top) |
+| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff on R10 (top, 75acea2, `runs/R10_top_signoff.txt`); R9 on b31af48 (`runs/final_top_signoff.txt`) |
+| DRC, LVS, routing, top | clean | pass | signoff on R10 (top) |
+| equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R10 (top, `runs/R10_top_signoff.txt`) |
+| power, top workload | | 152.9 mW at TT | signoff on R10 (top) |
+| unconstrained endpoints, top | none | none in either mode | signoff on R10 (top) |
 | static IR drop, quad | 0.5% | pass | signoff on R3 |
 | power, quad workload | | 9.63 mW at TT | signoff on R3 |
 | quad starting utilization | 58% | 57.5% | check-placed, R1 |
 | SLVT share | at most 32% | quad 8.8% (R3), top 8.1% (R1) | check-slvt |
-| core_clk insertion, flat | 595 ps | 510.8 ps at SS | clock-report on R9 (`runs/R9_clock_report.md`) |
-| core_clk skew across both levels | 100 ps | 79.2 ps at SS, 57.0 ps at FF (R8: 121.1 ps at SS) | clock-report on R9 |
-| rx_clk insertion and skew | 595 ps, 80 ps | at most 257 ps, at most 17 ps at SS | clock-report on R9 |
-| Gray bus spread and delay | 200 ps, 700 ps | 100.9 ps, 112.7 ps at SS, flat | gray-report on R9 (`runs/R9_gray_report.md`) |
-| flat setup and hold, both modes | >= 0 | setup +43.4 ps; hold +1.1 ps in func, -11.4 ps in shift at FF on the scan and configuration inputs (open) | flat-timing on R9 (`runs/R9_flat_timing.md`) |
-| static IR drop, top | 2.5% | VSS 1.45%, VDD 1.20% (R4: 3.41% and 2.26%) | signoff on R9 (top) |
+| core_clk insertion, flat | 595 ps | 510.6 ps at SS | clock-report on R10 (`runs/R10_clock_report.md`) |
+| core_clk skew across both levels | 100 ps | 79.4 ps at SS, 56.3 ps at FF (R8: 121.1 ps at SS) | clock-report on R10 |
+| rx_clk insertion and skew | 595 ps, 80 ps | at most 257 ps, at most 17 ps at SS | clock-report on R10 |
+| Gray bus spread and delay | 200 ps, 700 ps | 101.0 ps, 112.7 ps at SS, flat | gray-report on R10 (`runs/R10_gray_report.md`) |
+| flat setup and hold, both modes | >= 0 | setup +42.4 ps, hold +7.6 ps (R9: -11.4 ps in shift) | flat-timing on R10 (`runs/R10_flat_timing.md`) |
+| static IR drop, top | 2.5% | VSS 1.45%, VDD 1.20% (R4: 3.41% and 2.26%) | signoff on R10 (top) |
 | cells, four quads and the top | about 116,000 | about 148,000 at the smallest depth (24) | R1 |
 
 ## Status
@@ -82,27 +81,29 @@ Closed:
   both (quad 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20, on commit
   b31af48).
 - The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks).
-- The top `sitka_cfe`: SIGNOFF PASS on run R9 (29 checks,
-  `runs/R9_top_signoff.txt`; `runs/R9_top.rst`, and `runs/R5_R6_top.rst`
-  for runs R5 to R8). Since R4, a supply grid with M8 and M9 at 2.0 um and
-  the bumps on the straps' crossings took the static drop from 3.41% to
-  1.45%; the rx port buffers stand in a strip of rows under the quads,
-  between each die pin and its quad pin; and the quad's timing views carry
-  the scan ports' shift arcs, so that the 32 quad-fed scan outputs are timed
-  in shift.
+- The top `sitka_cfe`: SIGNOFF PASS on run R10 (29 checks,
+  `runs/R10_top_signoff.txt`; records `runs/R10_top.rst`, `runs/R9_top.rst`,
+  and `runs/R5_R6_top.rst` for runs R5 to R8). Since R4, a supply grid with
+  M8 and M9 at 2.0 um and the bumps on the straps' crossings took the static
+  drop from 3.41% to 1.45%; the rx port buffers stand in a strip of rows
+  under the quads, between each die pin and its quad pin; and the quad's
+  timing views carry the scan ports' shift arcs, so that the 32 quad-fed
+  scan outputs are timed in shift.
 - Clocks. The quads' `core_clk` branches are a balanced repeater tree, the
   SRAM clock taps are set at SS, and at global route every leaf that holds
   a port register more than 30 ps after the mean moves to a copy of its
-  parent net's driver (R9). `core_clk` skew across both levels is 79.2 ps
+  parent net's driver (R9). `core_clk` skew across both levels is 79.4 ps
   at SS (limit 100), and sign-off's port registers lie within 23.6 ps of
   the mean (limit 50).
-- The Gray buses (worst 112.7 ps of delay, 100.9 ps of spread, R9), flat
-  setup in both modes (+43.4 ps at SS) and flat hold in `func` (+1.1 ps at
-  FF, R9).
+- The Gray buses (worst 112.7 ps of delay, 101.0 ps of spread) and flat
+  timing across both levels in both modes (setup +42.4 ps at SS, hold
+  +7.6 ps at FF), R10. Each register behind a configuration or scan input
+  takes a delay buffer (R10), because flat those inputs count from a mean
+  that takes in the quads' registers, about 40 ps earlier at FF in shift.
 - Constraints for both levels in the `func` and `shift` modes, and the
   sign-off configuration.
 - The hand-off views of both levels (`make handoff`, built on R3's quad and
-  R9's top): GDS, LEF, Liberty for SS, TT and FF with the scan ports' shift
+  R10's top): GDS, LEF, Liberty for SS, TT and FF with the scan ports' shift
   arcs, netlist, SPEF, SDC and pin order. Their content was not compared
   with anything beyond the sign-off runs.
 - The flow with our own floorplan, pin, power, scan and clock hooks, and our
@@ -110,17 +111,9 @@ Closed:
   share, a four-state run, a scan shift through all 36 chains, Gray buses,
   clocks and flat timing (each with a self-test).
 
-Open (the misses of our own checks stand in `signoff/pending` with their
-figures):
+Open (the pending list of sign-off is empty, and no check of our own
+fails):
 
-- Flat hold at FF in `shift` on the scan and configuration inputs: -11.4 ps
-  from `scan_in_2` to `u_csr.drop_count[233]`, 7 endpoints (R9). The inputs
-  count from the register nearest the mean clock arrival. Flat, that mean
-  takes in the quads' 12,652 registers and the reference is a register in
-  `u_quad_1` at 300.9 ps, while the top's captures arrive at about 376 ps.
-  Sign-off, which sees the top's registers alone (a mean of 339 ps for
-  `scan_clk` at FF), passes. About 12 ps more hold delay on those inputs
-  would close it, and was not added.
 - Mutants that survive the default draw while the check passes (top and
   quad runs on commit b31af48). Two more were caught by the three-comma and
   seven-idle checks in `test=line_errors`, and for the rest no legal
@@ -157,9 +150,12 @@ for the clock synthesizer, 76,260 um2 in all. Each quad is 98.496 x 87.750 um.
 `make signoff` rebuilt both levels from a clean checkout to GDS in run M1
 (`runs/M1_clean_signoff.rst`): a fresh clone built the quad at commit
 454b328 and, moved to 9c2ffcd, whose quad inputs are the same, built the
-top and ran both sign-offs and our own checks. Both levels said SIGNOFF
-PASS, the final netlists equal R3's and R9's byte for byte, and the target
-ended with an error on flat timing alone.
+top (R9) and ran both sign-offs and our own checks. Both levels said
+SIGNOFF PASS, the final netlists equal R3's and R9's byte for byte, and the
+target ended with an error on flat timing alone, which R10 then closed. R10
+(commit 75acea2) adds one step to the top's global-route stage and was
+built from that stage in the main build; it has not been rebuilt from a
+clean checkout.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
 b31af48 with an empty HOME, in about 14 minutes on seven cores beside a
