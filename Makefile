@@ -76,14 +76,14 @@ $(BUILD)/bench/sim: $(BENCH_RTL) $(BENCH_TB) rtl/fakeregfile_128x64.sv tests/mod
 	  $(BENCH_RTL) rtl/fakeregfile_128x64.sv tests/models/kit_cells.sv $(BENCH_TB)
 
 # SIGN-OFF FUNCTION CHECKS
-# CI's share of signoff: lock, design, bench and mutants at both levels, each
-# with its own output folder because a run empties its folder.
+# CI's share of signoff: lock, design, bench, coverage and mutants at both
+# levels, each with its own output folder because a run empties its folder.
 .PHONY: function-quad function-top
 function-quad:
-	signoff run signoff/cfe_quad.toml --only lock,design,bench,mutants --out $(BUILD)/ci/cfe_quad
+	signoff run signoff/cfe_quad.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/cfe_quad
 
 function-top:
-	signoff run signoff/sitka_cfe.toml --only lock,design,bench,mutants --out $(BUILD)/ci/sitka_cfe
+	signoff run signoff/sitka_cfe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/sitka_cfe
 
 # EARLY CHECKS
 # The quad on its placed database, the top on its synthesized netlist.

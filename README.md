@@ -175,7 +175,7 @@ the build machine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit tests, signoff's lock, design, bench and mutants at both levels, the quad's flow through placement with the placed-design check and its self-test, and the early checks of both levels |
+| `make ci` | the test command: unit tests, signoff's lock, design, bench, coverage and mutants at both levels, the quad's flow through placement with the placed-design check and its self-test, and the early checks of both levels |
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on each, and our own checks |
 | `make bench` | all bench runs on RTL in Verilator, outside signoff |
 | `make unit`, `make formal` | unit tests, and the Gray proof for every depth |
