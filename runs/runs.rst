@@ -217,3 +217,14 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 0 (router), drc pass
      - 3,234 (own cells)
      - commit 75acea2, quad of R3
+   * - M2
+     - both
+     - GDS from a clean checkout, whole signoff run at both levels
+       (SIGNOFF PASS, 26 and 29 checks), own checks pass
+     - 0 (worst +166 quad, +34 top)
+     - 0
+     - +6.9 quad, +23.9 top
+     - 0
+     - 0 (router), drc pass
+     - equal to R3 and R10
+     - commit 796d689, clean clone

@@ -147,15 +147,15 @@ Die outline (run R1): an L, the bounding box of 432.864 x 227.340 um
 (98,407 um2) less the northwest notch of 194.832 x 113.670 um (22,147 um2)
 for the clock synthesizer, 76,260 um2 in all. Each quad is 98.496 x 87.750 um.
 
-`make signoff` rebuilt both levels from a clean checkout to GDS in run M1
-(`runs/M1_clean_signoff.rst`): a fresh clone built the quad at commit
-454b328 and, moved to 9c2ffcd, whose quad inputs are the same, built the
-top (R9) and ran both sign-offs and our own checks. Both levels said
-SIGNOFF PASS, the final netlists equal R3's and R9's byte for byte, and the
-target ended with an error on flat timing alone, which R10 then closed. R10
-(commit 75acea2) adds one step to the top's global-route stage and was
-built from that stage in the main build; it has not been rebuilt from a
-clean checkout.
+`make signoff` rebuilt both levels from a clean checkout to GDS in run M2
+(`runs/M2_clean_signoff.rst`): a fresh clone of commit 796d689, whose flow
+is R10's, with an empty build folder, ended with exit status 0 after 2 hours
+48 minutes. Both levels said SIGNOFF PASS (26 and 29 checks), sign-off's
+`record` check found every main figure equal to `runs/signoff.csv`, the
+netlists, SDC and SPEF equal those of R3 and R10 but for the SPEF's date,
+and every own check and timing report passed with R10's figures. The
+earlier run M1 (`runs/M1_clean_signoff.rst`) rebuilt R9's flow the same way
+and ended with an error on flat timing alone, which R10 closed.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
 b31af48 with an empty HOME, in about 14 minutes on seven cores beside a
