@@ -10,6 +10,7 @@ package cfe_client_gen_pkg;
     GEN_FC_LINK_UP,             // NOS, OLS, LR, LRR, Idle, then a few frames
     GEN_FC_FILL,                // fill words only
     GEN_FC_EVERY_SET,           // every FC ordered set in each 160 words
+    GEN_FC_PRIMITIVES,          // long NOS, OLS, LR and LRR sequences in turn
     GEN_GBE_FRAMES,
     GEN_GBE_AN,                 // /C1/ /C2/ only
     GEN_ESCON,                  // idle, sequences and frames
@@ -21,6 +22,7 @@ package cfe_client_gen_pkg;
   localparam int SPECIAL_GBE_IDLE = 2;     // /I1/ or /I2/ by the disparity
   localparam int SPECIAL_RD_PLUS = 3;      // payload word that ends at positive disparity
   localparam int SPECIAL_RD_MINUS = 4;
+  localparam int SPECIAL_FOREIGN = 5;      // a set that the lane's own checker does not know
 
   typedef struct {
     unit_t unit;
@@ -42,7 +44,11 @@ package cfe_client_gen_pkg;
     int short_gap_percent = 0;  // FC gaps of two fill words
     bit ficon = 0;
     int eof_kind = -1;          // 0 EOFt, 1 EOFn, 2 EOFa, 3 EOFni, -1 any
-    bit foreign_sets = 0;       // K28.5 D5.6 D5.6 D5.6 at the start of every FC gap
+    bit foreign_sets = 0;       // K28.5 D5.6 D5.6 D5.6 at the start of every FC gap, an FC Idle before every GbE /S/
+    int foreign_sent = 0;
+    bit fill_r_rdy = 0;         // an R_RDY among every 16 fill words of GEN_FC_FILL
+    int primitive_words = 600;
+    int primitive_kind = 0;
     bit frame_faults = 0;       // unknown ordered set and fill words near the end of every FC frame
     bit eof_alternate = 0;      // EOF after negative and positive disparity in turn
     bit silent = 0;             // line held at zero, no code groups sent
@@ -65,8 +71,17 @@ package cfe_client_gen_pkg;
     int de_pair_requests = 0;   // data words with both characters in the wrong column
     int burst_words = 0;
     int words_since_error = 0;
+    int error_spacing = 64;     // words from one error to the next
     int cv_sent = 0;
     int de_sent = 0;
+
+    // Four bad words inside one frame, three in a row and the fourth after
+    // four good words. The aligner's error count must drop by one after the
+    // four good words, so it peaks at three and sync holds.
+    localparam int PATTERN_GAPS [3] = '{0, 0, 4};
+    int pattern_requests = 0;
+    int pattern_bad = 0;        // bad words of the pattern in progress
+    int pattern_wait = 0;
 
     // Units sent clean (positive) and with a bad code group in every word
     // (negative), in turn. Each bad stretch ends in a slip break.
@@ -95,6 +110,10 @@ package cfe_client_gen_pkg;
     // receiver sees exactly that many commas.
     bit plain_data = 0;
     int comma_words = 0;
+    // Groups of idle_group idle words, each after idle_spacing data words.
+    int idle_group = 0;
+    int idle_spacing = 280;
+    int plain_words = 0;
 
     function new(int lane_number, client_ref scoreboard);
       lane = lane_number;
@@ -191,7 +210,7 @@ package cfe_client_gen_pkg;
     function void add_fc_gap(int words, bit with_r_rdy, bit sof_follows);
       int r_rdy_at = (with_r_rdy && words >= 3) ? $urandom_range(0, words - 3) : -1;
       if (foreign_sets)
-        add_set(set4(K28_5, dchar(5, 6), dchar(5, 6), dchar(5, 6)), 0, 0);
+        add_set(set4(K28_5, dchar(5, 6), dchar(5, 6), dchar(5, 6)), 0, 0, SPECIAL_FOREIGN);
       for (int i = 0; i < words; i++) begin
         if (i == r_rdy_at)
           add_set(fc_r_rdy(), 0, 0);
@@ -217,11 +236,16 @@ package cfe_client_gen_pkg;
 
     function void refill();
       if (plain_data) begin
+        if (idle_group > 0 && plain_words >= idle_spacing) begin
+          comma_words = idle_group;
+          plain_words = 0;
+        end
         for (int i = 0; i < comma_words; i++)
           add_word(gbe_i2(), 0, 0, 0, SPECIAL_GBE_IDLE);
         comma_words = 0;
         for (int i = 0; i < 4; i++)
           add_word(random_word(), 0, 0, 1);
+        plain_words += 4;
         return;
       end
       if (opening_idles > 0) begin
@@ -262,7 +286,16 @@ package cfe_client_gen_pkg;
           end
         end
         GEN_FC_FILL:
-          add_fc_gap(16, 0, 0);
+          add_fc_gap(16, fill_r_rdy, 0);
+        GEN_FC_PRIMITIVES: begin
+          case (primitive_kind)
+            0: add_fc_sequence(fc_nos(), primitive_words);
+            1: add_fc_sequence(fc_ols(), primitive_words);
+            2: add_fc_sequence(fc_lr(), primitive_words);
+            default: add_fc_sequence(fc_lrr(), primitive_words);
+          endcase
+          primitive_kind = (primitive_kind + 1) % 4;
+        end
         GEN_FC_EVERY_SET: begin
           add_fc_sequence(fc_nos(), 2);
           add_fc_sequence(fc_ols(), 2);
@@ -293,6 +326,10 @@ package cfe_client_gen_pkg;
           add_word(gbe_i2(), idles > 1, 1, 0, SPECIAL_GBE_IDLE);
           for (int i = 1; i < idles; i++)
             add_word(gbe_i2(), i < idles - 1, 1);
+          if (foreign_sets) begin
+            add_word({dchar(21, 4), K28_5}, 0, 0, 0, SPECIAL_FOREIGN);
+            add_word({dchar(21, 5), dchar(21, 5)}, 0, 0);
+          end
         end
         GEN_GBE_AN: begin
           logic [71:0] pair;
@@ -386,6 +423,8 @@ package cfe_client_gen_pkg;
       current_valid = 1;
       foreach (error_kind[i])
         error_kind[i] = 0;
+      if (current.special == SPECIAL_FOREIGN)
+        foreign_sent++;
 
       if (current.special == SPECIAL_EOF && rd)
         current.unit.pattern[17:9] = current.unit.pattern[17:9] + 9'd32;
@@ -427,12 +466,32 @@ package cfe_client_gen_pkg;
           expected.mark_break(1);
           return;
         end
-      end else if (current.data && words_since_error >= 64 && cv_requests > 0) begin
+      end else if (pattern_bad > 0 && current.data) begin
+        if (pattern_wait > 0) begin
+          pattern_wait--;
+        end else begin
+          error_kind[0] = 1;
+          cv_sent++;
+          words_since_error = 0;
+          pattern_bad++;
+          if (pattern_bad == 4)
+            pattern_bad = 0;
+          else
+            pattern_wait = PATTERN_GAPS[pattern_bad - 1];
+        end
+      end else if (current.data && words_since_error >= error_spacing && pattern_requests > 0 && data_ahead(7)) begin
+        error_kind[0] = 1;
+        cv_sent++;
+        pattern_requests--;
+        pattern_bad = 1;
+        pattern_wait = PATTERN_GAPS[0];
+        words_since_error = 0;
+      end else if (current.data && words_since_error >= error_spacing && cv_requests > 0) begin
         error_kind[0] = 1;
         cv_requests--;
         cv_sent++;
         words_since_error = 0;
-      end else if (current.data && words_since_error >= 64 && de_requests > 0) begin
+      end else if (current.data && words_since_error >= error_spacing && de_requests > 0) begin
         // Every other one is D3.3, whose wrong-column 4b block is neutral,
         // so the decoder must take the disparity after it from the code group.
         current.unit.pattern[8:0] = dchar(3, (de_sent % 2 == 0) ? 0 : 3);
@@ -440,7 +499,7 @@ package cfe_client_gen_pkg;
         de_requests--;
         de_sent++;
         words_since_error = 0;
-      end else if (current.data && words_since_error >= 64 && de_pair_requests > 0) begin
+      end else if (current.data && words_since_error >= error_spacing && de_pair_requests > 0) begin
         current.unit.pattern[17:0] = {dchar(3, 0), dchar(3, 0)};
         error_kind[0] = 2;
         error_kind[1] = 2;
@@ -449,6 +508,15 @@ package cfe_client_gen_pkg;
         words_since_error = 0;
       end
       push_expected();
+    endfunction
+
+    function bit data_ahead(int words);
+      if (plan.size() < words)
+        return 0;
+      for (int i = 0; i < words; i++)
+        if (!plan[i].data)
+          return 0;
+      return 1;
     endfunction
 
     function void push_expected();

@@ -78,6 +78,7 @@ module sitka_cfe_tb;
   real          core_period = 1.0;
   bit           core_running = 1;
   bit           clocks_started = 0;
+  bit           scan_running = 0;
   real          rx_period [16] = '{default: 2.352941};
   bit           rx_running [16] = '{default: 1'b1};
   int           rx_rises [16] = '{default: 0};
@@ -118,6 +119,7 @@ module sitka_cfe_tb;
   real          last_time [16] = '{default: -1.0};
   int           last_count [16] = '{default: 0};
   int           swapped_words [16] = '{default: 0};    // K28.5 in character 1 only
+  bit           stream_paused [16] = '{default: 1'b0};
   bit           identity_lost [16] = '{default: 1'b0};
 
   // configuration link
@@ -179,7 +181,8 @@ module sitka_cfe_tb;
         edge_time += period / 2.0;
         #(edge_time - $realtime);
         rx_clk[lane] = 0;
-        rx_data[lane] = generator[lane].next_word();
+        if (!scan_running)
+          rx_data[lane] = generator[lane].next_word();
         rx_falls[lane]++;
       end
     end
@@ -418,7 +421,8 @@ module sitka_cfe_tb;
     if (lane_causes[client] != 0 && now() - down_since[client] > DRAIN_NS)
       fail($sformatf("block for client %0d, whose lane has been down since %0.3f ns", client, down_since[client]));
 
-    scoreboard[client].deliver(eg_data, now());
+    if (!stream_paused[client])
+      scoreboard[client].deliver(eg_data, now());
     for (int i = 0; i < 8; i++)
       if (eg_data[18 * i +: 9] != K28_5 && eg_data[18 * i + 9 +: 9] == K28_5)
         swapped_words[client]++;
@@ -945,6 +949,90 @@ module sitka_cfe_tb;
       expect_no_errors(lane, "after the workload");
       expect_read(REG_DROP + 13'(lane), 0);
     end
+    counter_carry();
+  endtask
+
+  // COUNTER CARRY
+  // Every lane takes 260 code violations and 130 words with two disparity
+  // errors, six words apart, which the aligner's error count forgets in
+  // between. It then carries fill alone, 7 us at 20% fast and 7 us at 20%
+  // slow. CV_COUNT, DE_COUNT, DEL_COUNT and INS_COUNT all pass 255, across
+  // the carry into the upper byte, and must read back exactly. Each fill
+  // stretch is cut by an R_RDY, so that the egress can count the units of
+  // every run.
+  task automatic counter_carry();
+    logic [31:0] count;
+    logic [31:0] deleted [16];
+    logic [31:0] inserted [16];
+    int seen_deleted [16];
+    int seen_inserted [16];
+    real start = now();
+    bit waiting = 1;
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].error_spacing = 6;
+      generator[lane].cv_requests = 260;
+      generator[lane].de_pair_requests = 130;
+    end
+    while (waiting && now() - start < 20000.0) begin
+      #500;
+      waiting = 0;
+      for (int lane = 0; lane < 16; lane++)
+        if (generator[lane].cv_requests != 0 || generator[lane].de_pair_requests != 0)
+          waiting = 1;
+    end
+    #500;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, CV_COUNT, count);
+      if (int'(count) != generator[lane].cv_sent || generator[lane].cv_sent != 260)
+        fail($sformatf("lane %0d CV_COUNT %0d, %0d violations sent of 260", lane, count, generator[lane].cv_sent));
+      read_lane(lane, DE_COUNT, count);
+      if (int'(count) != generator[lane].de_sent || generator[lane].de_sent != 260)
+        fail($sformatf("lane %0d DE_COUNT %0d, %0d disparity errors sent of 260", lane, count, generator[lane].de_sent));
+      for (int register = LOS_COUNT; register <= UNF_COUNT; register++) begin
+        read_lane(lane, register, count);
+        if (count != 0)
+          fail($sformatf("lane %0d counter %0h reads %0d after dense errors", lane, register, count));
+      end
+    end
+
+    // fill alone, counted from a settled start
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].fill_r_rdy = 1;
+      generator[lane].set_mode(GEN_FC_FILL);
+    end
+    #6000;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, DEL_COUNT, deleted[lane]);
+      read_lane(lane, INS_COUNT, inserted[lane]);
+      seen_deleted[lane] = scoreboard[lane].deleted_seen();
+      seen_inserted[lane] = scoreboard[lane].inserted_seen();
+      set_ppm(lane, (lane % 2 == 0) ? 200000.0 : -200000.0);
+    end
+    #7000;
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? -200000.0 : 200000.0);
+    #7000;
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, 0.0);
+    #3000;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, DEL_COUNT, deleted[lane]);
+      read_lane(lane, INS_COUNT, inserted[lane]);
+      expect_no_errors(lane, "on fill 20% off nominal");
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      seen_deleted[lane] = scoreboard[lane].deleted_seen() - seen_deleted[lane];
+      seen_inserted[lane] = scoreboard[lane].inserted_seen() - seen_inserted[lane];
+      $display("bench: lane %0d DEL_COUNT %0d INS_COUNT %0d, seen at egress %0d deleted %0d inserted",
+               lane, deleted[lane], inserted[lane], seen_deleted[lane], seen_inserted[lane]);
+      if (deleted[lane] < 256 || inserted[lane] < 256)
+        fail($sformatf("lane %0d deleted %0d and inserted %0d units on fill 20%% fast and slow", lane,
+                       deleted[lane], inserted[lane]));
+      if (int'(deleted[lane]) > seen_deleted[lane] + 2 || int'(deleted[lane]) < seen_deleted[lane] - 2
+          || int'(inserted[lane]) > seen_inserted[lane] + 2 || int'(inserted[lane]) < seen_inserted[lane] - 2)
+        fail($sformatf("lane %0d counts %0d deleted and %0d inserted units, the egress shows %0d and %0d",
+                       lane, deleted[lane], inserted[lane], seen_deleted[lane], seen_inserted[lane]));
+    end
   endtask
 
   // TEST PROTOCOL MIX
@@ -999,8 +1087,9 @@ module sitka_cfe_tb;
   // by five, one word past the threshold. Lanes that carry only fill units
   // run at a larger offset for longer than their overflow time. Half the
   // gaps of fast FC lanes hold only the two fill words that must stay in
-  // front of an SOF. Seed 2 moves the plan by five lanes, so that most
-  // lanes take the other direction and another unit size.
+  // front of an SOF. Seed 2 gives every lane that ran FC under seed 1 a
+  // GbE or ESCON entry and the other way round, mostly in the other
+  // direction, so that each lane adapts every unit size across both seeds.
   typedef struct {
     int client_type;
     gen_mode_e mode;
@@ -1032,9 +1121,10 @@ module sitka_cfe_tb;
     logic [31:0] inserted [16];
     logic [31:0] deleted_early [16];
     logic [31:0] inserted_early [16];
+    int second_plan [16] = '{5, 8, 9, 10, 12, 0, 11, 14, 1, 2, 3, 6, 4, 15, 7, 13};
     adapt_lane_t rotated [16];
     for (int lane = 0; lane < 16; lane++)
-      rotated[lane] = plan[(lane + 5 * (seed - 1)) % 16];
+      rotated[lane] = plan[(seed == 1) ? lane : second_plan[lane]];
     plan = rotated;
     // Frame sizes are set before configure_lane plans the first frames. A
     // 2 KB frame on a lane 7500 ppm slow would underflow before its EOF.
@@ -1103,6 +1193,31 @@ module sitka_cfe_tb;
 
   // TEST LINE ERRORS
   // The last lane of each quad carries GbE, the others FC.
+
+  // A set that the lane's own checker misses goes out for half a window
+  // from the first one sent, so that at most three windows hold a miss. The
+  // declared protocol must hold 1.2 windows after that first miss, when one
+  // window with a miss has closed.
+  task automatic check_first_strike();
+    real first [16] = '{default: -1.0};
+    bit [15:0] pending = 16'hFFFF;
+    while (pending != 0) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (pending[lane]) begin
+          real window = 256.0 * NOMINAL_NS[lane_type[lane]];
+          if (first[lane] < 0.0 && generator[lane].foreign_sent > 0)
+            first[lane] = now();
+          if (first[lane] >= 0.0 && now() > first[lane] + 0.5 * window)
+            generator[lane].foreign_sets = 0;
+          if (first[lane] >= 0.0 && now() > first[lane] + 1.2 * window) begin
+            expect_protocol(lane, PROTOCOL[lane_type[lane]], "1.2 windows after its first miss");
+            pending[lane] = 0;
+          end
+        end
+      #20;
+    end
+  endtask
+
   task automatic test_line_errors();
     logic [31:0] count;
     logic [31:0] status;
@@ -1139,16 +1254,25 @@ module sitka_cfe_tb;
     // carries sync. Each lane gets them right after its check, to keep them
     // in its first window where possible. The data that follows has no
     // comma, so the protocol must stay 0 once the slowest lane has closed
-    // its first window.
+    // its first window. Groups of seven idles then follow every 280 data
+    // words, more than a window apart, so each window still holds seven
+    // hits at most, and each group meets the hit count at another phase.
     for (int lane = 0; lane < 16; lane++) begin
       read_lane(lane, LANE_STATUS, status);
       if (status[0] || !status[1])
         fail($sformatf("lane %0d LANE_STATUS %08h: no sync after three commas at one offset", lane, status));
       generator[lane].comma_words = 6;
+      generator[lane].plain_words = 0;
+      generator[lane].idle_group = 7;
     end
     #(released + 256 * NOMINAL_NS[GBE] + 1500.0 - now());
     for (int lane = 0; lane < 16; lane++)
       expect_protocol(lane, 0, "after at most seven idles in sync");
+    #(released + 1100 * NOMINAL_NS[GBE] + 1500.0 - now());
+    for (int lane = 0; lane < 16; lane++) begin
+      expect_protocol(lane, 0, "after groups of seven idles in sync");
+      generator[lane].idle_group = 0;
+    end
     for (int lane = 0; lane < 16; lane++)
       generator[lane].plain_data = 0;
     force_types();
@@ -1157,17 +1281,26 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++)
       clear_counters(lane);
 
-    // isolated violations and disparity errors, and words with two
+    // isolated violations and disparity errors, words with two, and the
+    // four-word pattern, with foreign sets on every lane meanwhile
+    wait_protocol(16'h7777, 1, 20000.0, "before the foreign sets");
+    wait_protocol(16'h8888, 2, 20000.0, "before the foreign sets");
     for (int lane = 0; lane < 16; lane++) begin
       generator[lane].cv_requests = (lane_type[lane] == FC8G) ? 4 : 2;
       generator[lane].de_requests = (lane_type[lane] == FC8G) ? 4 : 2;
       generator[lane].de_pair_requests = (lane_type[lane] == GBE) ? 1 : 2;
+      generator[lane].pattern_requests = (lane_type[lane] == GBE) ? 1 : 2;
+      generator[lane].foreign_sets = 1;
     end
-    #7000;
+    fork
+      #8500;
+      check_first_strike();
+    join
     for (int lane = 0; lane < 16; lane++) begin
       sent_cv[lane] = generator[lane].cv_sent;
       sent_de[lane] = generator[lane].de_sent;
-      if (generator[lane].cv_requests != 0 || generator[lane].de_requests != 0 || generator[lane].de_pair_requests != 0)
+      if (generator[lane].cv_requests != 0 || generator[lane].de_requests != 0 || generator[lane].de_pair_requests != 0
+          || generator[lane].pattern_requests != 0 || generator[lane].pattern_bad != 0)
         fail($sformatf("lane %0d: errors still waiting to be sent", lane));
     end
     #500;
@@ -1450,6 +1583,9 @@ module sitka_cfe_tb;
     cfg_write(REG_SCRATCH, scratch);
   endtask
 
+  localparam bit [15:0] POSITIVE_LANES = 16'h1842;
+  localparam bit [15:0] NEGATIVE_LANES = 16'h2184;
+
   task automatic test_config_link();
     logic [31:0] data;
     logic [31:0] first;
@@ -1457,12 +1593,21 @@ module sitka_cfe_tb;
     bit fast;
     longint blocks_before;
     real start;
+
+    // Lanes 1, 6, 11 and 12 carry fill alone on a line that starts at
+    // positive running disparity. Every K28.5 they see is then the RD+ form
+    // (1100000). Lanes 2, 7, 8 and 13 carry fill alone from negative
+    // disparity and see only the RD- form (0011111).
     for (int lane = 0; lane < 16; lane++) begin
       fast = (lane % 5 == 0) || lane == 3;
-      if (lane == 9)
+      if (lane == 9) begin
         configure_lane(lane, GBE, GEN_GBE_FRAMES, 12.0 * lane - 90.0);
-      else
+      end else if (POSITIVE_LANES[lane] || NEGATIVE_LANES[lane]) begin
+        generator[lane].rd = POSITIVE_LANES[lane];
+        configure_lane(lane, FC2G, GEN_FC_FILL, 12.0 * lane - 90.0);
+      end else begin
         configure_lane(lane, fast ? FC8G : FC2G, GEN_FC_FRAMES, 12.0 * lane - 90.0, fast);
+      end
       generator[lane].frame_max = 400;
     end
     power_up(1);
@@ -1569,6 +1714,43 @@ module sitka_cfe_tb;
     if (real'(data) < (now() - start) * RATE_BLOCKS_PER_NS[FC8G] - 3.0
         || real'(data) > (now() - start) * RATE_BLOCKS_PER_NS[FC8G] + 3.0)
       fail($sformatf("lane 3 BLOCK_COUNT %0d over %0.1f ns", data, now() - start));
+
+    // Each single-polarity line slips by one bit at a time, so that its
+    // commas arrive at every bit offset in turn. Every slip costs exactly
+    // one loss of sync, and the lane must be back in sync 400 ns later.
+    // Their blocks go unchecked until the sweep is over, because the bad
+    // words of a slip can land in the middle of a block of fill.
+    for (int lane = 0; lane < 16; lane++)
+      if (POSITIVE_LANES[lane] || NEGATIVE_LANES[lane])
+        stream_paused[lane] = 1;
+    for (int offset = 0; offset < 20; offset++) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (POSITIVE_LANES[lane] || NEGATIVE_LANES[lane])
+          generator[lane].slip(1);
+      #400;
+      for (int lane = 0; lane < 16; lane++)
+        if (POSITIVE_LANES[lane] || NEGATIVE_LANES[lane]) begin
+          read_lane(lane, LANE_STATUS, data);
+          if (!data[1])
+            fail($sformatf("lane %0d LANE_STATUS %08h, no sync 400 ns after a slip to bit phase %0d of %s commas",
+                           lane, data, generator[lane].slipped % 20, POSITIVE_LANES[lane] ? "RD+" : "RD-"));
+        end
+    end
+    for (int lane = 0; lane < 16; lane++)
+      if (POSITIVE_LANES[lane] || NEGATIVE_LANES[lane]) begin
+        read_lane(lane, LOS_COUNT, data);
+        if (data != 20)
+          fail($sformatf("lane %0d LOS_COUNT %0d after 20 slips", lane, data));
+        read_lane(lane, CV_COUNT, data);
+        read_lane(lane, DE_COUNT, data);
+      end
+    #1000;
+    for (int lane = 0; lane < 16; lane++)
+      if (stream_paused[lane]) begin
+        scoreboard[lane].mark_break(1);
+        stream_paused[lane] = 0;
+      end
+
     for (int lane = 0; lane < 16; lane++) begin
       read_lane(lane, RATE_COUNT, data);
       if (!data[12] || data[31:13] != 0 || (lane_type[lane] == FC8G && (data[11:0] < 1306 || data[11:0] > 2200))
@@ -1586,6 +1768,8 @@ module sitka_cfe_tb;
       end
       expect_read(REG_DROP + 13'(lane), 0);
       expect_read(REG_LEVEL + 13'(lane), 0, 32'hFFFF_FFC0);
+      if (POSITIVE_LANES[lane] || NEGATIVE_LANES[lane])
+        check_identity(lane, 0, "on commas of one polarity");
     end
   endtask
 
@@ -1661,6 +1845,117 @@ module sitka_cfe_tb;
       write_lane_ctrl(lane, 0);
     wait_running(16'hFFFF, 6000.0);
     #1000;
+    scan_clock_traffic();
+  endtask
+
+  // SCAN CLOCK
+  // With test_mode = 1 every clock root takes scan_clk, the core and each
+  // lane's rx side alike. The bench stops its own clocks low before it
+  // switches, so that no mux output glitches, and then runs scan_clk at its
+  // 10 ns period in step with core_clk, which the bench's own core-side
+  // processes follow. The rx data change on falling scan_clk edges. The rx
+  // clocks are restarted at their own rates once test_mode is 1, and every
+  // clock mux must keep them out of its domain.
+  //
+  // The lanes carry fill alone. Each writes a word every cycle and reads
+  // 0.425, so its fill passes HIGH within a few cycles and every read
+  // skips a unit until the buffer overflows. A lane whose rx side does not
+  // run on scan_clk never passes HIGH. After the overflow the image cannot
+  // catch a read pointer that moves every cycle, so the lane waits in
+  // acquisition until the functional clocks return.
+  //
+  // Every rx reset is pulsed twice in test mode, once with scan_clk running
+  // and once with all clocks stopped just before test_mode falls. The reset
+  // synchronizers must ignore both, so every lane keeps rate_valid, which a
+  // lane reset would clear. The line stays free of errors throughout, so
+  // CV, DE and LOS must read 0 afterwards.
+
+  always @(core_clk)
+    if (scan_running)
+      scan_clk = core_clk;
+
+  always @(negedge scan_clk)
+    if (scan_running)
+      for (int lane = 0; lane < 16; lane++)
+        rx_data[lane] = generator[lane].next_word();
+
+  task automatic stop_clocks();
+    core_running = 0;
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 0;
+    #(2.0 * core_period + 25.0);
+    if (core_clk || scan_clk)
+      fail("clocks did not stop low before the clock switch");
+  endtask
+
+  task automatic scan_clock_traffic();
+    logic [31:0] deleted;
+    logic [31:0] rate;
+    logic [31:0] count;
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].set_mode(GEN_FC_FILL);
+      scoreboard[lane].drops_allowed = 1;
+      scoreboard[lane].drop_garbage = 16;
+    end
+    #2500;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, DEL_COUNT, deleted);
+      for (int register = CV_COUNT; register <= LOS_COUNT; register++)
+        read_lane(lane, register, count);
+    end
+
+    stop_clocks();
+    test_mode = 1;
+    core_period = 10.0;
+    scan_running = 1;
+    core_running = 1;
+    #100;
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 1;
+    #900;
+
+    // rx resets with scan_clk running
+    for (int lane = 0; lane < 16; lane++)
+      rx_rst_n[lane] = 0;
+    #40;
+    for (int lane = 0; lane < 16; lane++)
+      rx_rst_n[lane] = 1;
+    #1060;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, DEL_COUNT, deleted);
+      if (deleted < 4)
+        fail($sformatf("lane %0d deleted %0d units in 2 us on scan_clk, writing every cycle", lane, deleted));
+    end
+
+    // rx resets with every clock stopped
+    stop_clocks();
+    for (int lane = 0; lane < 16; lane++)
+      rx_rst_n[lane] = 0;
+    #20;
+    for (int lane = 0; lane < 16; lane++)
+      rx_rst_n[lane] = 1;
+    #20;
+
+    // back to the functional clocks
+    scan_running = 0;
+    test_mode = 0;
+    core_period = 1.0;
+    core_running = 1;
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 1;
+    #3000;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, RATE_COUNT, rate);
+      if (!rate[12])
+        fail($sformatf("lane %0d RATE_COUNT %08h after test mode, so an rx reset in test mode reached the lane",
+                       lane, rate));
+      for (int register = CV_COUNT; register <= LOS_COUNT; register++) begin
+        read_lane(lane, register, count);
+        if (count != 0)
+          fail($sformatf("lane %0d counter %0h reads %0d across test mode on an error-free line", lane, register,
+                         count));
+      end
+    end
   endtask
 
   // TEST COLD START
@@ -1744,14 +2039,17 @@ module sitka_cfe_tb;
   endtask
 
   // TEST ORDERED SETS
-  // Only clients 0 to 3 carry traffic. A checker that takes a valid set for
-  // a miss clears the protocol after four windows of 256 words, so every
+  // Each quad carries the same four lanes. A checker that takes a valid set
+  // for a miss clears the protocol after four windows of 256 words, so every
   // window of the FC stream holds every FC set, and each EOF after both
-  // disparities, for eight windows. The lanes then carry ESCON at the 8GFC
-  // word rate, where only the detected protocol is judged, and every second
-  // character that ESCON excludes must clear it in turn. Last they retrain
-  // to GbE, are identified from /C1/ /C2/ alone, and keep GbE once frames
-  // follow.
+  // disparities, for eight windows. After a silence, long primitive
+  // sequences follow, 3% fast or slow, which the buffer can only absorb by
+  // deleting or repeating sequence words. The lanes then carry ESCON at the
+  // 8GFC word rate, where only the detected protocol is judged, and every
+  // second character that ESCON excludes must clear it in turn. Last they
+  // retrain to GbE, are identified from /C1/ /C2/ alone, deleted and
+  // repeated in whole /C1/ /C2/ pairs, and keep GbE once frames follow,
+  // which are adapted by their idles.
   localparam real WINDOW_NS = 256.0 * 2.352941;
 
   task automatic retrain(int lane, int client_type, gen_mode_e mode, real ppm);
@@ -1761,24 +2059,65 @@ module sitka_cfe_tb;
     rx_reset_after(lane, 0.0);
   endtask
 
+  // Each lane of the set must show the protocol at every poll.
+  task automatic hold_protocol(bit [15:0] lanes, int protocol, real duration_ns, string when);
+    real finish = now() + duration_ns;
+    while (now() < finish) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (lanes[lane])
+          expect_protocol(lane, protocol, when);
+      #100;
+    end
+  endtask
+
+  // The egress sees only the net change of a run, so each lane changes
+  // direction where a new sequence starts.
+  task automatic primitive_rates();
+    int started [16] = '{default: 0};
+    int kind [16];
+    bit [15:0] pending = 16'hFFFF;
+    for (int lane = 0; lane < 16; lane++) begin
+      kind[lane] = generator[lane].primitive_kind;
+      generator[lane].set_mode(GEN_FC_PRIMITIVES);
+    end
+    while (pending != 0) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (generator[lane].primitive_kind != kind[lane]) begin
+          kind[lane] = generator[lane].primitive_kind;
+          started[lane]++;
+          if (started[lane] == 1)
+            set_ppm(lane, (lane % 2 == 0) ? 30000.0 : -30000.0);
+          if (started[lane] == 5)
+            set_ppm(lane, (lane % 2 == 0) ? -30000.0 : 30000.0);
+          if (started[lane] == 8) begin
+            generator[lane].set_mode(GEN_FC_EVERY_SET);
+            pending[lane] = 0;
+          end
+        end
+      #5;
+    end
+  endtask
+
   task automatic test_ordered_sets();
     int excluded_x [11] = '{21, 21, 20, 21, 21, 9, 10, 10, 5, 16, 2};
     int excluded_y [11] = '{4, 5, 4, 2, 1, 2, 4, 5, 6, 2, 2};
-    for (int lane = 4; lane < 16; lane++)
-      rx_running[lane] = 0;
-    for (int lane = 0; lane < 4; lane++)
-      configure_lane(lane, FC8G, GEN_FC_EVERY_SET, 30.0 * lane - 45.0, lane % 2 == 1);
+    logic [31:0] deleted [16];
+    logic [31:0] inserted [16];
+    int seen_deleted [16];
+    int seen_inserted [16];
+    for (int lane = 0; lane < 16; lane++)
+      configure_lane(lane, FC8G, GEN_FC_EVERY_SET, 30.0 * (lane % 4) - 45.0 + 2.0 * (lane / 4), lane % 2 == 1);
     power_up(0);
 
     // every FC set, with fill deleted and then repeated on each lane
-    wait_running(16'h000F, 20000.0, 1);
-    for (int lane = 0; lane < 4; lane++)
+    wait_running(16'hFFFF, 20000.0, 1);
+    for (int lane = 0; lane < 16; lane++)
       set_ppm(lane, (lane % 2 == 0) ? 7500.0 : -7500.0);
-    hold_identity(16'h000F, 4.0 * WINDOW_NS, "under every FC ordered set");
-    for (int lane = 0; lane < 4; lane++)
+    hold_identity(16'hFFFF, 4.0 * WINDOW_NS, "under every FC ordered set");
+    for (int lane = 0; lane < 16; lane++)
       set_ppm(lane, (lane % 2 == 0) ? -7500.0 : 7500.0);
-    hold_identity(16'h000F, 4.0 * WINDOW_NS, "under every FC ordered set");
-    for (int lane = 0; lane < 4; lane++) begin
+    hold_identity(16'hFFFF, 4.0 * WINDOW_NS, "under every FC ordered set");
+    for (int lane = 0; lane < 16; lane++) begin
       expect_no_errors(lane, "under every FC ordered set");
       if (scoreboard[lane].blocks_checked == 0)
         fail($sformatf("client %0d: no block checked", lane));
@@ -1786,15 +2125,17 @@ module sitka_cfe_tb;
 
     // A silence of half a window drops sync and underflows the buffer,
     // which re-centres its read pointer backwards, but keeps the protocol.
-    for (int lane = 0; lane < 4; lane++) begin
+    // The words written before sync drops can be odd in number, and the
+    // primitive sequences that follow then start on odd buffer entries.
+    for (int lane = 0; lane < 16; lane++) begin
       generator[lane].silent = 1;
       scoreboard[lane].mark_break(1);
     end
     #(WINDOW_NS / 2.0);
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 16; lane++)
       generator[lane].silent = 0;
     #1500;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 16; lane++) begin
       logic [31:0] count;
       read_lane(lane, CV_COUNT, count);
       read_lane(lane, DE_COUNT, count);
@@ -1804,93 +2145,194 @@ module sitka_cfe_tb;
           fail($sformatf("lane %0d counter %0h reads %0d after a silence of half a window", lane, register, count));
       end
     end
-    hold_identity(16'h000F, 2.0 * WINDOW_NS, "after the silence");
-    for (int lane = 0; lane < 4; lane++)
+    hold_identity(16'hFFFF, 2.0 * WINDOW_NS, "after the silence");
+    for (int lane = 0; lane < 16; lane++)
       expect_no_errors(lane, "after the silence");
 
+    // PRIMITIVE SEQUENCES
+    // Each sequence is 600 words, which moves the fill by 18 words at 3%,
+    // more than the buffer holds. Every lane sees all four primitives in
+    // both directions. The lanes first settle at their own rate, so that no
+    // fill unit is still on its way to the egress when the counts start.
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, 30.0 * (lane % 4) - 45.0 + 2.0 * (lane / 4));
+    #3000;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, DEL_COUNT, deleted[lane]);
+      read_lane(lane, INS_COUNT, inserted[lane]);
+      seen_deleted[lane] = scoreboard[lane].deleted_seen();
+      seen_inserted[lane] = scoreboard[lane].inserted_seen();
+    end
+    fork
+      primitive_rates();
+      hold_identity(16'hFFFF, 9.0 * 600.0 * NOMINAL_NS[FC8G], "under primitive sequences");
+    join
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, 0.0);
+    #3000;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, DEL_COUNT, deleted[lane]);
+      read_lane(lane, INS_COUNT, inserted[lane]);
+      expect_no_errors(lane, "under primitive sequences");
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      seen_deleted[lane] = scoreboard[lane].deleted_seen() - seen_deleted[lane];
+      seen_inserted[lane] = scoreboard[lane].inserted_seen() - seen_inserted[lane];
+      $display("bench: lane %0d DEL_COUNT %0d INS_COUNT %0d, seen at egress %0d deleted %0d inserted",
+               lane, deleted[lane], inserted[lane], seen_deleted[lane], seen_inserted[lane]);
+      if (deleted[lane] < 8 || inserted[lane] < 8)
+        fail($sformatf("lane %0d deleted %0d and inserted %0d units in primitive sequences 3%% fast and slow",
+                       lane, deleted[lane], inserted[lane]));
+      if (int'(deleted[lane]) > seen_deleted[lane] + 2 || int'(deleted[lane]) < seen_deleted[lane] - 2
+          || int'(inserted[lane]) > seen_inserted[lane] + 2 || int'(inserted[lane]) < seen_inserted[lane] - 2)
+        fail($sformatf("lane %0d counts %0d deleted and %0d inserted units, the egress shows %0d and %0d",
+                       lane, deleted[lane], inserted[lane], seen_deleted[lane], seen_inserted[lane]));
+    end
+
     // ESCON and its excluded characters
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 16; lane++) begin
       retrain(lane, ESCON, GEN_ESCON, 0.0);
       rx_period[lane] = NOMINAL_NS[FC8G];
     end
     while (rx_resets_pending())
       #10;
-    wait_protocol(16'h000F, 3, 8.0 * WINDOW_NS, "on ESCON words");
+    wait_protocol(16'hFFFF, 3, 8.0 * WINDOW_NS, "on ESCON words");
     for (int i = 0; i < 11; i++) begin
-      for (int lane = 0; lane < 4; lane++)
+      for (int lane = 0; lane < 16; lane++)
         generator[lane].escon_foreign = dchar(excluded_x[(i + lane) % 11], excluded_y[(i + lane) % 11]);
-      wait_protocol(16'h000F, 0, 7.0 * WINDOW_NS, "on ESCON words with foreign sets");
-      for (int lane = 0; lane < 4; lane++)
+      wait_protocol(16'hFFFF, 0, 7.0 * WINDOW_NS, "on ESCON words with foreign sets");
+      for (int lane = 0; lane < 16; lane++)
         generator[lane].escon_foreign = '0;
-      wait_protocol(16'h000F, 3, 4.0 * WINDOW_NS, "once the foreign sets stop");
+      wait_protocol(16'hFFFF, 3, 4.0 * WINDOW_NS, "once the foreign sets stop");
     end
 
+    // Foreign sets for 1.75 windows reach at most three windows, which the
+    // declared protocol must outlast. It is cleared only on the fourth.
+    #(2.0 * WINDOW_NS);
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].escon_foreign = dchar(excluded_x[lane % 11], excluded_y[lane % 11]);
+    fork
+      begin
+        #(1.75 * WINDOW_NS);
+        for (int lane = 0; lane < 16; lane++)
+          generator[lane].escon_foreign = '0;
+      end
+    join_none
+    hold_protocol(16'hFFFF, 3, 4.0 * WINDOW_NS, "with ESCON misses in three windows at most");
+
     // GbE from configuration words, then frames
-    for (int lane = 0; lane < 4; lane++)
-      retrain(lane, GBE, GEN_GBE_AN, 20.0 * lane - 30.0);
+    for (int lane = 0; lane < 16; lane++)
+      retrain(lane, GBE, GEN_GBE_AN, 20.0 * (lane % 4) - 30.0 + 2.0 * (lane / 4));
     while (rx_resets_pending())
       #10;
-    wait_running(16'h000F, 30000.0, 1);
-    for (int lane = 0; lane < 4; lane++) begin
+    wait_running(16'hFFFF, 30000.0, 1);
+    for (int lane = 0; lane < 16; lane++)
       scoreboard[lane].lenient = 0;
+
+    // Configuration words 8% fast and then 8% slow, so that whole /C1/ /C2/
+    // pairs are skipped and repeated. A rate count of 276 or 235 still
+    // reads as GbE. At exactly 8% the skips fall at a fixed period and can
+    // keep missing the few entries from which a skip of five crosses the
+    // pointer wrap. Each stretch therefore ends at 7.5%, which moves them
+    // along.
+    for (int lane = 0; lane < 16; lane++)
+      clear_counters(lane);
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? 80000.0 : -80000.0);
+    hold_identity(16'hFFFF, 6000.0, "on configuration words 8% off nominal");
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? 75000.0 : -75000.0);
+    hold_identity(16'hFFFF, 6000.0, "on configuration words 7.5% off nominal");
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? -80000.0 : 80000.0);
+    hold_identity(16'hFFFF, 6000.0, "on configuration words 8% off nominal");
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? -75000.0 : 75000.0);
+    hold_identity(16'hFFFF, 6000.0, "on configuration words 7.5% off nominal");
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [31:0] count;
+      set_ppm(lane, 20.0 * (lane % 4) - 30.0 + 2.0 * (lane / 4));
+      read_lane(lane, DEL_COUNT, count);
+      if (count == 0)
+        fail($sformatf("lane %0d deleted no configuration pair 8%% fast", lane));
+      read_lane(lane, INS_COUNT, count);
+      if (count == 0)
+        fail($sformatf("lane %0d repeated no configuration pair 8%% slow", lane));
+      expect_no_errors(lane, "on configuration words 8% off nominal");
       generator[lane].set_mode(GEN_GBE_FRAMES);
     end
-    hold_identity(16'h000F, 5.0 * 256.0 * NOMINAL_NS[GBE], "on GbE frames");
-    for (int lane = 0; lane < 4; lane++)
-      expect_no_errors(lane, "on GbE frames");
+
+    // frames 3% fast and then 3% slow, adapted by idles in the gaps. A
+    // 200-word frame then moves the fill by six words at most.
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? 30000.0 : -30000.0);
+    hold_identity(16'hFFFF, 2.5 * 256.0 * NOMINAL_NS[GBE], "on GbE frames 3% off nominal");
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? -30000.0 : 30000.0);
+    hold_identity(16'hFFFF, 2.5 * 256.0 * NOMINAL_NS[GBE], "on GbE frames 3% off nominal");
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [31:0] count;
+      set_ppm(lane, 20.0 * (lane % 4) - 30.0 + 2.0 * (lane / 4));
+      read_lane(lane, DEL_COUNT, count);
+      if (count == 0)
+        fail($sformatf("lane %0d deleted no idle on GbE frames 3%% fast", lane));
+      read_lane(lane, INS_COUNT, count);
+      if (count == 0)
+        fail($sformatf("lane %0d repeated no idle on GbE frames 3%% slow", lane));
+      expect_no_errors(lane, "on GbE frames 3% off nominal");
+    end
   endtask
 
   // TEST FRAME FAULTS
-  // Clients 0 to 3 carry 8GFC frames that hold an unknown ordered set, ended
+  // Every client carries 8GFC frames that hold an unknown ordered set, ended
   // like an EOF, followed by four fill words. Only a real EOF ends a frame,
   // so these fill words must be neither deleted nor repeated. The lanes run
-  // 2% off nominal, which moves the fill by about four words a frame and
-  // takes it past a threshold before the fault arrives. Each lane runs fast
-  // and then slow. Faults start only once the lanes run, because an adapter
-  // that takes the forced protocol in mid-frame counts as between frames
-  // until the next SOF. The link opens with 8.5 us of two comma words and a data word
-  // in turn, at the nominal rate, and each lane must gain sync and run
-  // within its first 6 us.
+  // 2.5% off nominal, which moves the fill by about five words a frame and
+  // takes it past a threshold before the fault arrives. On a fast lane the
+  // fill then peaks near 21 words, which must not be flagged as an overflow.
+  // Each lane runs fast and then slow. Faults start only once the lanes
+  // run, because an adapter that takes the forced protocol in mid-frame
+  // counts as between frames until the next SOF. The link opens with 8.5 us
+  // of two comma words and a data word in turn, at the nominal rate, and
+  // each lane must gain sync and run within its first 6 us.
   localparam int OPENING_GROUPS = 1200;
 
   task automatic test_frame_faults();
-    logic [31:0] deleted [4];
-    logic [31:0] inserted [4];
-    for (int lane = 4; lane < 16; lane++)
-      rx_running[lane] = 0;
-    for (int lane = 0; lane < 4; lane++) begin
+    logic [31:0] deleted [16];
+    logic [31:0] inserted [16];
+    for (int lane = 0; lane < 16; lane++) begin
       generator[lane].frame_min = 392;
       generator[lane].frame_max = 424;
       generator[lane].opening_groups = OPENING_GROUPS;
-      configure_lane(lane, FC8G, GEN_FC_FRAMES, 0.0, lane >= 2);
+      configure_lane(lane, FC8G, GEN_FC_FRAMES, 0.0, lane % 4 >= 2);
       generator[lane].gap_min = 8;
       generator[lane].gap_max = 14;
     end
     power_up(1);
-    wait_running(16'h000F, 6000.0, 1);
-    for (int lane = 0; lane < 4; lane++) begin
+    wait_running(16'hFFFF, 6000.0, 1);
+    for (int lane = 0; lane < 16; lane++) begin
       clear_counters(lane);
       generator[lane].frame_faults = 1;
     end
     #(3.0 * OPENING_GROUPS * NOMINAL_NS[FC8G] - now());
-    for (int lane = 0; lane < 4; lane++)
-      set_ppm(lane, (lane % 2 == 0) ? 20000.0 : -20000.0);
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? 25000.0 : -25000.0);
     #10000;
-    for (int lane = 0; lane < 4; lane++)
-      set_ppm(lane, (lane % 2 == 0) ? -20000.0 : 20000.0);
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, (lane % 2 == 0) ? -25000.0 : 25000.0);
     #10000;
 
     // Counts at both ends, once the last units have reached the egress
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 16; lane++)
       set_ppm(lane, 0.0);
     #3000;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 16; lane++) begin
       read_lane(lane, DEL_COUNT, deleted[lane]);
       read_lane(lane, INS_COUNT, inserted[lane]);
       expect_no_errors(lane, "with faults inside frames");
       check_identity(lane);
     end
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 16; lane++) begin
       int seen_deleted = scoreboard[lane].deleted_seen();
       int seen_inserted = scoreboard[lane].inserted_seen();
       $display("bench: lane %0d DEL_COUNT %0d INS_COUNT %0d, seen at egress %0d deleted %0d inserted",
@@ -1926,10 +2368,10 @@ module sitka_cfe_tb;
     end
 
     case (test_name)
-      "workload": limit_ns = 110000.0;
+      "workload": limit_ns = 140000.0;
       "protocol_mix": limit_ns = 90000.0;
       "cold_start": limit_ns = 95000.0;
-      "ordered_sets": limit_ns = 120000.0;
+      "ordered_sets": limit_ns = 180000.0;
       default: limit_ns = 60000.0;
     endcase
     fork
