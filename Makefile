@@ -61,14 +61,20 @@ formal:
 BENCH_SEED ?= 1
 BENCH_RTL = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TESTS = $(shell $(PYTHON) -c "import json;print(' '.join(a.split('=')[1].split()[0] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json;print(' '.join(a.replace('+', '').replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
+# Each run is named as signoff names it (test=rate_adapt,seed=2), and the
+# target fails unless every run ends with BENCH PASS.
 .PHONY: bench
 bench: $(BUILD)/bench/sim
-	@for test in $(BENCH_TESTS); do \
-	  $(BUILD)/bench/sim +verilator+seed+$(BENCH_SEED) +test=$$test +period_ns=1 > $(BUILD)/bench/$$test.log 2>&1; \
-	  printf '%-22s %s\n' $$test "$$(tail -1 $(BUILD)/bench/$$test.log)"; \
-	done
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(BUILD)/bench/sim +verilator+seed+$(BENCH_SEED) +$${run//,/ +} +period_ns=1 > $(BUILD)/bench/$$run.log 2>&1; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench/$$run.log | tail -1); \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	  printf '%-30s %s\n' $$run "$${result:-no BENCH line}"; \
+	done; \
+	exit $$status
 
 $(BUILD)/bench/sim: $(BENCH_RTL) $(BENCH_TB) rtl/fakeregfile_128x64.sv tests/models/kit_cells.sv
 	mkdir -p $(BUILD)/bench

@@ -1094,14 +1094,19 @@ down is delivered, and that the outputs are stable while valid and not ready.
        ESCON continuous sequences longer than the drift time, and the FC
        minimum gap (EOF, Idle, Idle, Idle, R_RDY, Idle, Idle, SOF). Only fill
        units are added or removed, at least two fill words remain before
-       each SOF, and the error counters stay 0.
+       each SOF, and the error counters stay 0. The run with ``+seed=2``
+       swaps the lane plan, so that each lane adapts FC units under one seed
+       and GbE or ESCON units under the other.
    * - ``test=line_errors``
      - From power-up with comma-free data at bit phases 1 to 16, exactly
        three GbE idles must bring each lane to SYNC, and six more must leave
        the protocol at 0 after the first window. Then code violations,
        disparity errors, loss of sync and realignment after a bit slip.
        CV_COUNT, DE_COUNT and LOS_COUNT read back, and ``ERR_CHAR`` in place
-       of each bad character.
+       of each bad character. Groups of seven idles every 280 words never
+       declare GbE, a pattern of three bad, four good and one bad word keeps
+       sync, and every lane keeps its protocol after one window with a
+       miss.
    * - ``test=resets``
      - Each reset alone in mid-traffic at its minimum length
        (``core_rst_n``, one ``rx_rst_n_n``, LANE_CTRL.lane_reset), a stopped
@@ -1118,30 +1123,44 @@ down is delivered, and that the outputs are stable while valid and not ready.
      - Reads and writes of global and quad registers, short, long and
        malformed packets (bad opcode, bad address) followed by good ones,
        CFG_ERR_COUNT, random ``cfg_rsp_ready`` back-pressure, and the
-       clear-on-read rule.
+       clear-on-read rule. Eight lanes then see commas of one running
+       disparity only while their line slips one bit at a time through all
+       20 offsets. Each must be in sync 400 ns after every slip, and
+       LOS_COUNT must read exactly 20.
    * - ``test=egress_backpressure``
      - ``eg_ready`` low long enough to fill client buffers to 32 blocks and
        drop (DROP_COUNT read back), recovery, random ``eg_ready``, ``eg_sof``
        on the first valid block of each frame and held until accepted, and no
-       transfer for an empty slot.
+       transfer for an empty slot. Then test mode (``test_mode`` = 1,
+       ``scan_en`` = 0) with ``scan_clk`` at 10 ns and the rx clocks running
+       at their own rates: every lane must delete at least four units in
+       2 us, so its rx side runs on ``scan_clk``, and every ``rx_rst_n_n``
+       pulsed in test mode must leave the lane running with zero error
+       counts.
    * - ``test=cold_start``
      - Each client type started cold, a forced 8GFC with a lane reset (no
        stale data, no underflow or overflow counted), a change from 4GFC to
        8GFC, and zero error counts after each start.
    * - ``test=ordered_sets``
-     - Every FC ordered set on lanes 0 to 3 with fill deleted and then
+     - Every FC ordered set on all 16 lanes with fill deleted and then
        repeated at 0.75%, the client type held while each set stands, a
        silence of half a rate window (one LOS, underflow and re-centre count
-       each, no overflow), and ESCON words mixed with every excluded
-       character.
+       each, no overflow), NOS, OLS, LR and LRR sequences 3% fast or slow,
+       ESCON words mixed with every excluded character and held through
+       three windows with misses, /C1/ /C2/ at 7.5% and 8% off rate, and
+       GbE frames at 3%.
    * - ``test=frame_faults``
-     - 8GFC on lanes 0 to 3 at +2% and then -2%. Each frame carries an
+     - 8GFC on all 16 lanes at +2.5% and then -2.5%. Each frame carries an
        unknown ordered set that ends like an EOF (for example K28.5 D10.4
        D21.3 D21.3) followed by Idle or ARB(ff) words, which stay in the
        frame and are never deleted or repeated. The link opens with groups of
        two commas and a data word, and each lane must be running within
        6 us. DEL_COUNT and INS_COUNT are non-zero and match the egress
-       stream within 2.
+       stream within 2. Then 260 code violations and 130 words with two
+       disparity errors a lane, and fill at 20% fast and slow, so that
+       CV_COUNT, DE_COUNT, DEL_COUNT and INS_COUNT pass 255 and read back
+       exactly. This stays out of ``test=workload``, whose clocks must run
+       at the signed-off periods for the power check.
 
 The drift times under Elastic buffer are long for simulation. In
 ``test=rate_adapt`` each stream of fill units is held for longer than its

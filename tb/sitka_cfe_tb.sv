@@ -949,7 +949,6 @@ module sitka_cfe_tb;
       expect_no_errors(lane, "after the workload");
       expect_read(REG_DROP + 13'(lane), 0);
     end
-    counter_carry();
   endtask
 
   // COUNTER CARRY
@@ -2347,6 +2346,7 @@ module sitka_cfe_tb;
       if (scoreboard[lane].blocks_checked == 0)
         fail($sformatf("client %0d: no block checked", lane));
     end
+    counter_carry();
   endtask
 
   // MAIN
@@ -2368,10 +2368,11 @@ module sitka_cfe_tb;
     end
 
     case (test_name)
-      "workload": limit_ns = 140000.0;
+      "workload": limit_ns = 110000.0;
       "protocol_mix": limit_ns = 90000.0;
       "cold_start": limit_ns = 95000.0;
       "ordered_sets": limit_ns = 180000.0;
+      "frame_faults": limit_ns = 100000.0;
       default: limit_ns = 60000.0;
     endcase
     fork
