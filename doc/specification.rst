@@ -1105,8 +1105,8 @@ down is delivered, and that the outputs are stable while valid and not ready.
        CV_COUNT, DE_COUNT and LOS_COUNT read back, and ``ERR_CHAR`` in place
        of each bad character. Groups of seven idles every 280 words never
        declare GbE, a pattern of three bad, four good and one bad word keeps
-       sync, and every lane keeps its protocol after one window with a
-       miss.
+       sync, every lane keeps its protocol after one window with a
+       miss, and LANE_STATUS shows no sync on a silent line.
    * - ``test=resets``
      - Each reset alone in mid-traffic at its minimum length
        (``core_rst_n``, one ``rx_rst_n_n``, LANE_CTRL.lane_reset), a stopped
@@ -1136,7 +1136,8 @@ down is delivered, and that the outputs are stable while valid and not ready.
        at their own rates: every lane must delete at least four units in
        2 us, so its rx side runs on ``scan_clk``, and every ``rx_rst_n_n``
        pulsed in test mode must leave the lane running with zero error
-       counts.
+       counts. For the first 2 us ``core_clk`` keeps running at 1.3 ns
+       beside ``scan_clk``, and no lane may count an underflow.
    * - ``test=cold_start``
      - Each client type started cold, a forced 8GFC with a lane reset (no
        stale data, no underflow or overflow counted), a change from 4GFC to
@@ -1147,8 +1148,10 @@ down is delivered, and that the outputs are stable while valid and not ready.
        silence of half a rate window (one LOS, underflow and re-centre count
        each, no overflow), NOS, OLS, LR and LRR sequences 3% fast or slow,
        ESCON words mixed with every excluded character and held through
-       three windows with misses, /C1/ /C2/ at 7.5% and 8% off rate, and
-       GbE frames at 3%.
+       three windows with misses, ESCON at 57 to 58 words a rate window
+       (client type 0 with protocol 3), /C1/ /C2/ at 7.5% and 8% off rate
+       with one or two /I2/ after short runs of pairs, and GbE frames at
+       3%. LANE_STATUS shows no sync during the silence.
    * - ``test=frame_faults``
      - 8GFC on all 16 lanes at +2.5% and then -2.5%. Each frame carries an
        unknown ordered set that ends like an EOF (for example K28.5 D10.4
@@ -1160,7 +1163,9 @@ down is delivered, and that the outputs are stable while valid and not ready.
        disparity errors a lane, and fill at 20% fast and slow, so that
        CV_COUNT, DE_COUNT, DEL_COUNT and INS_COUNT pass 255 and read back
        exactly. This stays out of ``test=workload``, whose clocks must run
-       at the signed-off periods for the power check.
+       at the signed-off periods for the power check. Last, short FC frames
+       with a foreign set in every gap must take the protocol from 1 to 0
+       within eight windows.
 
 The drift times under Elastic buffer are long for simulation. In
 ``test=rate_adapt`` each stream of fill units is held for longer than its

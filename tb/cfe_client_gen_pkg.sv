@@ -50,9 +50,11 @@ package cfe_client_gen_pkg;
     int primitive_words = 600;
     int primitive_kind = 0;
     bit frame_faults = 0;       // unknown ordered set and fill words near the end of every FC frame
+    int data_run = 0;           // identical data words early in every frame, D21.2, D21.1 or D9.2 in both characters
     bit eof_alternate = 0;      // EOF after negative and positive disparity in turn
     bit silent = 0;             // line held at zero, no code groups sent
     char_t escon_foreign = '0;  // if nonzero, K28.5 and this character open every ESCON idle run
+    bit an_idles = 0;           // a run of /I2/ after every run of GEN_GBE_AN pairs
 
     // LINE STATE
     bit rd = 0;
@@ -170,6 +172,10 @@ package cfe_client_gen_pkg;
           word = {1'b0, 8'(frame_number >> 8), 1'b0, 8'(frame_number)};
         if (i == 1)
           word = {1'b0, 8'(lane), 1'b0, ficon ? 8'h1B : 8'h08};
+        if (i >= 2 && i < 2 + data_run) begin
+          char_t run_char = (frame_number % 3 == 0) ? dchar(21, 2) : (frame_number % 3 == 1) ? dchar(21, 1) : dchar(9, 2);
+          word = {run_char, run_char};
+        end
         add_word(word, 0, 0, 1);
       end
       frame_number++;
@@ -333,7 +339,7 @@ package cfe_client_gen_pkg;
         end
         GEN_GBE_AN: begin
           logic [71:0] pair;
-          int count = $urandom_range(3, 40);
+          int count = an_idles ? $urandom_range(3, 6) : $urandom_range(3, 40);
           case ($urandom_range(0, 3))
             0: an_config = 16'h01A0;
             1: an_config = 16'h41A0;
@@ -343,8 +349,17 @@ package cfe_client_gen_pkg;
           pair = {1'b0, an_config[15:8], 1'b0, an_config[7:0], dchar(2, 2), K28_5,
                   1'b0, an_config[15:8], 1'b0, an_config[7:0], dchar(21, 5), K28_5};
           for (int i = 0; i < count; i++)
-            add_pair(pair, i > 0 || an_config == an_previous);
+            add_pair(pair, i > 0 || (an_config == an_previous && !an_idles));
           an_previous = an_config;
+
+          // The first /I2/ follows a data word and is no fill unit. The
+          // second stays because a /C1/ follows. The egress sees only the
+          // length of a run, so the runs are kept this short.
+          if (an_idles) begin
+            add_word(gbe_i2(), 0, 0);
+            if ($urandom_range(0, 1))
+              add_word(gbe_i2(), 0, 1);
+          end
         end
         GEN_ESCON: begin
           int idles = (plan.size() > 0) ? 0 : $urandom_range(4, 40);

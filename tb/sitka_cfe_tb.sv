@@ -79,6 +79,7 @@ module sitka_cfe_tb;
   bit           core_running = 1;
   bit           clocks_started = 0;
   bit           scan_running = 0;
+  bit           scan_alone = 0;       // scan_clk on its own 10 ns period, apart from core_clk
   real          rx_period [16] = '{default: 2.352941};
   bit           rx_running [16] = '{default: 1'b1};
   int           rx_rises [16] = '{default: 0};
@@ -811,7 +812,8 @@ module sitka_cfe_tb;
 
   // A forced lane still reports the protocol that it detects, which is
   // checked where the run has given the classifier time to declare it.
-  // Each lane reports a lost identity once.
+  // Each lane reports a lost identity once. The thresholds keep the fill of
+  // a running lane below the depth, and the status field trails it.
   task automatic check_identity(int lane, bit detected = 0, string when = "at the end");
     logic [31:0] status;
     read_lane(lane, LANE_STATUS, status);
@@ -823,6 +825,9 @@ module sitka_cfe_tb;
                        lane, status, when, status[4:2], status[9:8], lane_type[lane], PROTOCOL[lane_type[lane]]));
       identity_lost[lane] = 1;
     end
+    if (status[6] && int'(status[16:10]) >= EB_DEPTH)
+      fail($sformatf("lane %0d LANE_STATUS %08h %s: EB fill %0d while running, the depth is %0d", lane, status, when,
+                     status[16:10], EB_DEPTH));
   endtask
 
   task automatic expect_protocol(int lane, int protocol, string when);
@@ -1324,6 +1329,9 @@ module sitka_cfe_tb;
     scoreboard[5].mark_break(1);
     #1500;
     expect_protocol(4, 1, "after three windows with FC misses");
+    read_lane(5, LANE_STATUS, status);
+    if (status[1])
+      fail($sformatf("lane 5 LANE_STATUS %08h shows sync with its line silent", status));
 
     // Loss of sync inside a frame, by a bit slip on lanes 0, 1 and 12 and by
     // four bad words on the other FC lanes of the list. The rest of the
@@ -1863,6 +1871,12 @@ module sitka_cfe_tb;
   // catch a read pointer that moves every cycle, so the lane waits in
   // acquisition until the functional clocks return.
   //
+  // For the first 2 us of test mode scan_clk runs alone and core_clk keeps
+  // toggling at 1.3 ns. A core clock mux that lets core_clk through clocks
+  // the read side faster than the lanes write, so the lanes underflow and
+  // delete nothing. The bench holds eg_ready at 0 and sends no request
+  // meanwhile, because its own processes still follow core_clk.
+  //
   // Every rx reset is pulsed twice in test mode, once with scan_clk running
   // and once with all clocks stopped just before test_mode falls. The reset
   // synchronizers must ignore both, so every lane keeps rate_valid, which a
@@ -1870,8 +1884,17 @@ module sitka_cfe_tb;
   // CV, DE and LOS must read 0 afterwards.
 
   always @(core_clk)
-    if (scan_running)
+    if (scan_running && !scan_alone)
       scan_clk = core_clk;
+
+  initial
+    forever begin
+      wait (scan_alone);
+      while (scan_alone || scan_clk) begin
+        #5.0;
+        scan_clk = ~scan_clk;
+      end
+    end
 
   always @(negedge scan_clk)
     if (scan_running)
@@ -1899,13 +1922,16 @@ module sitka_cfe_tb;
     #2500;
     for (int lane = 0; lane < 16; lane++) begin
       read_lane(lane, DEL_COUNT, deleted);
-      for (int register = CV_COUNT; register <= LOS_COUNT; register++)
+      for (int register = CV_COUNT; register <= UNF_COUNT; register++)
         read_lane(lane, register, count);
     end
+    eg_ready_percent = 0;
+    #20;
 
     stop_clocks();
     test_mode = 1;
-    core_period = 10.0;
+    core_period = 1.3;
+    scan_alone = 1;
     scan_running = 1;
     core_running = 1;
     #100;
@@ -1920,10 +1946,27 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++)
       rx_rst_n[lane] = 1;
     #1060;
+
+    // core_clk back in step with scan_clk
+    // core_clk stops first, so that the follower never cuts a scan_clk pulse.
+    core_running = 0;
+    #5;
+    scan_alone = 0;
+    stop_clocks();
+    scan_running = 1;
+    core_period = 10.0;
+    core_running = 1;
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 1;
+    #50;
+    eg_ready_percent = 100;
     for (int lane = 0; lane < 16; lane++) begin
       read_lane(lane, DEL_COUNT, deleted);
       if (deleted < 4)
         fail($sformatf("lane %0d deleted %0d units in 2 us on scan_clk, writing every cycle", lane, deleted));
+      read_lane(lane, UNF_COUNT, count);
+      if (count != 0)
+        fail($sformatf("lane %0d UNF_COUNT %0d on scan_clk, writing every cycle and reading 0.425", lane, count));
     end
 
     // rx resets with every clock stopped
@@ -2104,6 +2147,8 @@ module sitka_cfe_tb;
     logic [31:0] inserted [16];
     int seen_deleted [16];
     int seen_inserted [16];
+    real silence_end;
+    int silent_reads = 0;
     for (int lane = 0; lane < 16; lane++)
       configure_lane(lane, FC8G, GEN_FC_EVERY_SET, 30.0 * (lane % 4) - 45.0 + 2.0 * (lane / 4), lane % 2 == 1);
     power_up(0);
@@ -2126,11 +2171,26 @@ module sitka_cfe_tb;
     // which re-centres its read pointer backwards, but keeps the protocol.
     // The words written before sync drops can be odd in number, and the
     // primitive sequences that follow then start on odd buffer entries.
+    // Sync must read 0 within two status transfers of the loss. A read
+    // starts only while the silence has 40 ns to run, so that it stays
+    // close to half a window.
+    silence_end = now() + WINDOW_NS / 2.0;
     for (int lane = 0; lane < 16; lane++) begin
       generator[lane].silent = 1;
       scoreboard[lane].mark_break(1);
     end
-    #(WINDOW_NS / 2.0);
+    #(WINDOW_NS / 8.0);
+    for (int lane = 0; lane < 16 && now() + 40.0 < silence_end; lane++) begin
+      logic [31:0] status;
+      read_lane(lane, LANE_STATUS, status);
+      silent_reads++;
+      if (status[1])
+        fail($sformatf("lane %0d LANE_STATUS %08h shows sync with its line silent", lane, status));
+    end
+    if (silent_reads < 4)
+      fail($sformatf("only %0d lanes read during the silence", silent_reads));
+    if (now() < silence_end)
+      #(silence_end - now());
     for (int lane = 0; lane < 16; lane++)
       generator[lane].silent = 0;
     #1500;
@@ -2219,6 +2279,21 @@ module sitka_cfe_tb;
     join_none
     hold_protocol(16'hFFFF, 3, 4.0 * WINDOW_NS, "with ESCON misses in three windows at most");
 
+    // ESCON counted at 57 or 58 words a rate window, above the ESCON range
+    // of 30 to 52. The client type must stay unknown.
+    for (int lane = 0; lane < 16; lane++)
+      rx_period[lane] = 4096.0 / 57.5;
+    #(4.5 * 4096.0);
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [31:0] status;
+      logic [31:0] rate;
+      read_lane(lane, LANE_STATUS, status);
+      read_lane(lane, RATE_COUNT, rate);
+      if (int'(status[4:2]) != 0 || int'(status[9:8]) != 3)
+        fail($sformatf("lane %0d LANE_STATUS %08h on ESCON with RATE_COUNT %08h: type %0d protocol %0d, expected type 0 protocol 3",
+                       lane, status, rate, status[4:2], status[9:8]));
+    end
+
     // GbE from configuration words, then frames
     for (int lane = 0; lane < 16; lane++)
       retrain(lane, GBE, GEN_GBE_AN, 20.0 * (lane % 4) - 30.0 + 2.0 * (lane / 4));
@@ -2233,23 +2308,33 @@ module sitka_cfe_tb;
     // reads as GbE. At exactly 8% the skips fall at a fixed period and can
     // keep missing the few entries from which a skip of five crosses the
     // pointer wrap. Each stretch therefore ends at 7.5%, which moves them
-    // along.
+    // along. At 7.5% one or two /I2/ follow every run of three to six
+    // pairs. The first idle follows a data word and the second comes just
+    // before a /C1/, so neither may be deleted, and the first may not be
+    // repeated either.
     for (int lane = 0; lane < 16; lane++)
       clear_counters(lane);
     for (int lane = 0; lane < 16; lane++)
       set_ppm(lane, (lane % 2 == 0) ? 80000.0 : -80000.0);
     hold_identity(16'hFFFF, 6000.0, "on configuration words 8% off nominal");
-    for (int lane = 0; lane < 16; lane++)
+    for (int lane = 0; lane < 16; lane++) begin
       set_ppm(lane, (lane % 2 == 0) ? 75000.0 : -75000.0);
-    hold_identity(16'hFFFF, 6000.0, "on configuration words 7.5% off nominal");
-    for (int lane = 0; lane < 16; lane++)
+      generator[lane].an_idles = 1;
+    end
+    hold_identity(16'hFFFF, 6000.0, "on configuration words and idles 7.5% off nominal");
+    for (int lane = 0; lane < 16; lane++) begin
       set_ppm(lane, (lane % 2 == 0) ? -80000.0 : 80000.0);
+      generator[lane].an_idles = 0;
+    end
     hold_identity(16'hFFFF, 6000.0, "on configuration words 8% off nominal");
-    for (int lane = 0; lane < 16; lane++)
+    for (int lane = 0; lane < 16; lane++) begin
       set_ppm(lane, (lane % 2 == 0) ? -75000.0 : 75000.0);
-    hold_identity(16'hFFFF, 6000.0, "on configuration words 7.5% off nominal");
+      generator[lane].an_idles = 1;
+    end
+    hold_identity(16'hFFFF, 6000.0, "on configuration words and idles 7.5% off nominal");
     for (int lane = 0; lane < 16; lane++) begin
       logic [31:0] count;
+      generator[lane].an_idles = 0;
       set_ppm(lane, 20.0 * (lane % 4) - 30.0 + 2.0 * (lane / 4));
       read_lane(lane, DEL_COUNT, count);
       if (count == 0)
@@ -2289,11 +2374,14 @@ module sitka_cfe_tb;
   // 2.5% off nominal, which moves the fill by about five words a frame and
   // takes it past a threshold before the fault arrives. On a fast lane the
   // fill then peaks near 21 words, which must not be flagged as an overflow.
-  // Each lane runs fast and then slow. Faults start only once the lanes
-  // run, because an adapter that takes the forced protocol in mid-frame
-  // counts as between frames until the next SOF. The link opens with 8.5 us
-  // of two comma words and a data word in turn, at the nominal rate, and
-  // each lane must gain sync and run within its first 6 us.
+  // Each lane runs fast and then slow. Every frame also carries twelve
+  // identical data words that repeat the second character of NOS, OLS or
+  // LR, which must not pass for a primitive sequence. Faults start only
+  // once the lanes run, because an adapter that takes the forced protocol
+  // in mid-frame counts as between frames until the next SOF. The link
+  // opens with 8.5 us of two comma words and a data word in turn, at the
+  // nominal rate, and each lane must gain sync and run within its first
+  // 6 us.
   localparam int OPENING_GROUPS = 1200;
 
   task automatic test_frame_faults();
@@ -2312,6 +2400,7 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++) begin
       clear_counters(lane);
       generator[lane].frame_faults = 1;
+      generator[lane].data_run = 12;
     end
     #(3.0 * OPENING_GROUPS * NOMINAL_NS[FC8G] - now());
     for (int lane = 0; lane < 16; lane++)
@@ -2347,6 +2436,22 @@ module sitka_cfe_tb;
         fail($sformatf("client %0d: no block checked", lane));
     end
     counter_carry();
+
+    // FC misses in every window
+    // Frames of 100 to 150 words put a gap, and so a foreign set, in every
+    // window. The detected protocol must fall to 0 within four windows of
+    // the first one. The forced type keeps the lanes running meanwhile.
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].frame_min = 200;
+      generator[lane].frame_max = 300;
+      generator[lane].set_mode(GEN_FC_FRAMES);
+    end
+    wait_protocol(16'hFFFF, 1, 4.0 * WINDOW_NS, "on FC frames");
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].foreign_sets = 1;
+    wait_protocol(16'hFFFF, 0, 8.0 * WINDOW_NS, "with a foreign set in every FC gap");
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].foreign_sets = 0;
   endtask
 
   // MAIN
@@ -2371,7 +2476,7 @@ module sitka_cfe_tb;
       "workload": limit_ns = 110000.0;
       "protocol_mix": limit_ns = 90000.0;
       "cold_start": limit_ns = 95000.0;
-      "ordered_sets": limit_ns = 180000.0;
+      "ordered_sets": limit_ns = 200000.0;
       "frame_faults": limit_ns = 100000.0;
       default: limit_ns = 60000.0;
     endcase
