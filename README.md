@@ -14,9 +14,11 @@ the configuration unit.
 ![The routed top: the L-shaped die with the four quads on the south edge and the twelve SRAMs along the east arm](runs/sitka_cfe_route.png)
 
 Both levels are signed off by the `signoff` command. The RTL is frozen at
-commit 89614ad. The partition `cfe_quad` says SIGNOFF PASS with 26 checks
-on run R3, and the top `sitka_cfe`, built on that quad, says SIGNOFF PASS
-with 29 checks on run R10 (commit 75acea2): DRC, LVS, equivalence,
+commit 89614ad. The partition `cfe_quad` is laid out by run R3 and the top
+`sitka_cfe`, built on that quad, by run R10 (commit 75acea2), and a clean
+checkout rebuilds both with equal netlists and figures (run M2). With the bench of commit
+8911dcc, both say SIGNOFF PASS (the quad with 27 checks, the top with 30):
+DRC, LVS, equivalence,
 gate-level simulation, setup and hold in both modes at every corner, clocks,
 slew and port buffers, constrained endpoints, static IR drop, mutants and
 the 850 Mchar/s goal among them. Our own checks pass too, flat timing
@@ -33,10 +35,11 @@ typical view only.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sustained rate per client | 850 Mchar/s | 850 | bench `test=workload`, e798c71 |
-| bench runs on RTL | all pass | 12 of 12 | signoff bench on R2, 1d3a219 |
-| line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage, top, b31af48 |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on R10 (top) |
-| mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on R3 |
+| bench runs on RTL | all pass | 12 of 12 | signoff on 8911dcc (top) |
+| line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage on 8911dcc (top) |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on 8911dcc (top) |
+| mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on 8911dcc (quad) |
+| mutants, top, other draws | 26 of 30, 14 of 20 | seed 2: 28 of 30, 20 of 20; seed 3: 27 of 30, 15 of 20; seed 4: 27 of 30, 17 of 20 | `--seed N` on 8911dcc (seed 4 on the tree before that commit), `runs/B1_mutant_draws.rst` |
 | setup at SS, quad | WNS >= 0 | +166 ps | signoff on R3 |
 | setup at SS, top | WNS >= 0 | +33.8 ps | signoff on R10 (top) |
 | hold, top, both modes | >= 0 | +23.9 ps (shift, FF) | signoff on R10 (top) |
@@ -49,8 +52,8 @@ typical view only.
 | register clock-pin slew at TT, top | 60 ps | 42.0 ps (R8: 60.05 ps) | signoff on R10 (top) |
 | global route overflow | 0 | 0 at both levels | R3 quad, R10 top |
 | router violations | 0 | 0 at both levels | R3 quad, R10 top |
-| whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff on R3 (`runs/R3_quad_signoff.txt`), again on b31af48 (`runs/final_quad_signoff.txt`) |
-| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff on R10 (top, 75acea2, `runs/R10_top_signoff.txt`); R9 on b31af48 (`runs/final_top_signoff.txt`) |
+| whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff on 8911dcc (R3's layout, `runs/final_quad_signoff.txt`); R3 (`runs/R3_quad_signoff.txt`) and M2 |
+| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff on 8911dcc (R10's layout, `runs/final_top_signoff.txt`); R10 (75acea2, `runs/R10_top_signoff.txt`) and M2 |
 | DRC, LVS, routing, top | clean | pass | signoff on R10 (top) |
 | equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R10 (top, `runs/R10_top_signoff.txt`) |
 | power, top workload | | 152.9 mW at TT | signoff on R10 (top) |
@@ -77,11 +80,20 @@ Closed:
   24, unit tests, and a formal proof of the elastic buffer's Gray cycle for
   every depth from 24 to 40.
 - The self-checking testbench (twelve runs) and its reference model.
-  signoff's lock, design and bench pass at both levels, and mutants pass at
-  both (quad 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20, on commit
-  b31af48).
-- The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks).
-- The top `sitka_cfe`: SIGNOFF PASS on run R10 (29 checks,
+  signoff's lock, design, bench, coverage, gate simulation and mutants pass
+  at both levels on commit 8911dcc (mutants: quad 27 of 30 and 19 of 20,
+  top 28 of 30 and 19 of 20).
+  Since 796d689 the bench counts errors and fill units past 255, runs test
+  mode on `scan_clk` with the rx clocks, `core_clk` and the rx resets left
+  active, sweeps single-polarity commas through every bit offset, and holds
+  the FC, ESCON and GbE identification under more off-rate and faulty
+  traffic on all sixteen lanes. Other draws at the top rose from 19 (seed
+  2), 23 (seed 3) and 21 (seed 4) of 30 to 28, 27 and 27
+  (`runs/B1_mutant_draws.rst`).
+- The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks), and again
+  with 27 checks, lock included, on commit 8911dcc.
+- The top `sitka_cfe`: SIGNOFF PASS on run R10 (29 checks, 30 with lock on
+  commit 8911dcc,
   `runs/R10_top_signoff.txt`; records `runs/R10_top.rst`, `runs/R9_top.rst`,
   and `runs/R5_R6_top.rst` for runs R5 to R8). Since R4, a supply grid with
   M8 and M9 at 2.0 um and the bumps on the straps' crossings took the static
@@ -115,30 +127,41 @@ Open (the pending list of sign-off is empty, and no check of our own
 fails):
 
 - Mutants that survive the default draw while the check passes (top and
-  quad runs on commit b31af48). Two more were caught by the three-comma and
-  seven-idle checks in `test=line_errors`, and for the rest no legal
-  stimulus was found:
+  quad runs on commit 8911dcc). For these no legal stimulus was found:
   - quad 22 (`candidate_last` bit 0 inverted while no type is ready), quad
     104 (`status_start` with `!rx_reset` stuck at 1) and top 110 (a lane
     counter's reset value) are, by our reading of the RTL, equivalent in
-    every legal use: the first
-    flips an even number of times between the values read, the second
-    starts transfers that carry only zeros while the core side is down, and
-    the third is written over from the third reset cycle of an 8-cycle
-    minimum reset;
+    every legal use. The first flips an even number of times between the
+    values read, the second starts transfers that carry only zeros while
+    the core side is down, and the third is written over from the third
+    reset cycle of an 8-cycle minimum reset.
   - top 9 (the quad arbiter's last grant after reset) changes only the
     order in which lanes are served, each within 4 cycles, and the
-    specification sets no latency that fine;
+    specification sets no latency that fine.
   - quad 19 and top 3 (`image_down` in the elastic buffer) delay a restart
     after a rate change by a few to about 24 core cycles, and quad 18
     (`repeat_bound` bit 0 stuck at 0) allows a repeat at a fill of 8, which
     the specification forbids. Both need a cycle-exact model of the buffer's
     fill, which the scoreboard does not have, and stay uncaught.
-- Another mutant draw (`--seed 2`) gives 19 of 30 at the top (bar 26),
-  with the bench before and after the change above alike, and gave 22 of
-  30 and 10 of 20 at the quad before `test=frame_faults`. So the bench is
-  still weak on traffic that a checker must reject. It holds twelve runs,
-  signoff's most.
+- Other mutant draws at the top pass, but with little to spare, and each
+  new draw so far has found gaps that the bench then had to close. Seed 4
+  was measured on the working tree just before commit 8911dcc, seeds 2 and
+  3 on the commit itself.
+  Their survivors, with our reading:
+  - seed 2: 20 (the overflow flag one word early, inside the one-word
+    margin that a depth of 24 leaves) and 24 (`read_clear` stuck at 0, whose
+    image lines up with the read pointer before reading needs it). Both
+    look equivalent in legal use, but neither is proven.
+  - seed 3: 3 (`status_cv` bit 7, which needs 128 code violations in one
+    status interval of about ten cycles), 11 (the arbiter's first grant,
+    equivalent while blocks are at least 8 words apart) and 27 (a bit of
+    the raw pointer difference in `filled`, equivalent at a depth of 24).
+  - seed 4: 7 (`rd_fill` with a negative raw difference, seen only in
+    LANE_STATUS's fill field during an overflow), 24 (`fill_base` bit 1,
+    which lets reading start up to two words early and needs an exact count
+    of writes) and 29 (`fc_primitive` without its K28.5 test, which needs
+    frame data shaped like a primitive sequence with D28.5). All three can
+    be caught, and are open.
 - The bench accepts a block that was on its way when an rx reset started for
   2 us after the reset, so stale data on a lane that has delivered nothing yet
   is caught only after that window.
@@ -158,10 +181,11 @@ earlier run M1 (`runs/M1_clean_signoff.rst`) rebuilt R9's flow the same way
 and ended with an error on flat timing alone, which R10 closed.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
-b31af48 with an empty HOME, in about 14 minutes on seven cores beside a
-sign-off run: unit tests, lock, design, bench and mutants at both levels,
+8911dcc with an empty HOME, in 15 minutes on seven cores beside a sign-off
+run: unit tests, lock, design, bench, coverage and mutants at both levels,
 the quad's flow through placement with the placed-design check and its
-self-test, and the early checks of both levels.
+self-test, and the early checks of both levels. In a clone outside the
+project's own folder the lock check reads N/A.
 
 ## Tools
 
