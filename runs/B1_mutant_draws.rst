@@ -25,8 +25,7 @@ first extension        28/30, 19/20   27/30, 19/20   28/30, 20/20   23/30 (fail)
 The bars are 26 of 30 and 14 of 20. The first extension was not committed
 on its own, and 0c49ed2 holds it. Its seed 2 figure came from a tree just
 before its last phase (GbE frames in ``test=ordered_sets``), which only adds
-checks. The seed 4 figure of 8911dcc was measured on the working tree
-just before that commit. On 0c49ed2 the top's default draw and
+checks. On 0c49ed2 the top's default draw and
 seeds 2 and 3 were measured on the working tree just before the commit,
 which differed from it in one comment. Seed 4 was the first draw that no
 change had been made for, and it failed on 0c49ed2, so passing the draws

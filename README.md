@@ -39,7 +39,7 @@ typical view only.
 | line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage on 8911dcc (top) |
 | mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on 8911dcc (top) |
 | mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on 8911dcc (quad) |
-| mutants, top, other draws | 26 of 30, 14 of 20 | seed 2: 28 of 30, 20 of 20; seed 3: 27 of 30, 15 of 20; seed 4: 27 of 30, 17 of 20 | `--seed N` on 8911dcc (seed 4 on the tree before that commit), `runs/B1_mutant_draws.rst` |
+| mutants, top, other draws | 26 of 30, 14 of 20 | seed 2: 28 of 30, 20 of 20; seed 3: 27 of 30, 15 of 20; seed 4: 27 of 30, 17 of 20 | `--seed N` on 8911dcc, `runs/B1_mutant_draws.rst` |
 | setup at SS, quad | WNS >= 0 | +166 ps | signoff on R3 |
 | setup at SS, top | WNS >= 0 | +33.8 ps | signoff on R10 (top) |
 | hold, top, both modes | >= 0 | +23.9 ps (shift, FF) | signoff on R10 (top) |
@@ -144,9 +144,8 @@ fails):
     the specification forbids. Both need a cycle-exact model of the buffer's
     fill, which the scoreboard does not have, and stay uncaught.
 - Other mutant draws at the top pass, but with little to spare, and each
-  new draw so far has found gaps that the bench then had to close. Seed 4
-  was measured on the working tree just before commit 8911dcc, seeds 2 and
-  3 on the commit itself.
+  new draw so far has found gaps that the bench then had to close. All
+  three were measured on commit 8911dcc.
   Their survivors, with our reading:
   - seed 2: 20 (the overflow flag one word early, inside the one-word
     margin that a depth of 24 leaves) and 24 (`read_clear` stuck at 0, whose
