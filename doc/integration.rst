@@ -17,6 +17,13 @@ corner loaded, from the constraints without ``set_driving_cell``, so a view
 carries no delay of an assumed driver and the fast view keeps its own
 clock-to-output.
 
+Every clock pin of ``sitka_cfe`` carries a minimum and a maximum clock tree
+path. They give the clock's earliest and latest arrival over all its sinks,
+without derate, and a quad's own tree path is added at each quad pin. For
+``core_clk`` and the rx clocks they come from the func mode, and for
+``scan_clk`` from the shift mode. Note that an rx clock has no tree at the
+top. Its pin is wired to its quad, so its tree path is that quad's own.
+
 ==================  ===================================================
 view                content
 ==================  ===================================================

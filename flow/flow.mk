@@ -109,13 +109,37 @@ quad-views: $(QUAD_VIEWS)
 TOP_VIEWS = $(FLOW_BUILD)/sitka_cfe/stamps/views.done
 
 $(FLOW_BUILD)/sitka_cfe/stamps/views.inputs: view-stamps
-	@$(call view_stamp,$@,scripts/write_views.tcl scripts/merge_scan_arcs.py constraints/sitka_cfe_shift.sdc)
+	@$(call view_stamp,$@,scripts/write_views.tcl scripts/merge_scan_arcs.py constraints/sitka_cfe_shift.sdc \
+	  scripts/tree_latency.tcl scripts/patch_tree_paths.py)
+
+# write_timing_model counts no hardened block's own latency into a tree path,
+# and gives none to a clock that reaches only blocks (the rx clocks here). At
+# the top, each clock's tree-path arcs are written again from the arrival at
+# every sink plus the quad's own tree path, in a session of the same corner
+# and mode as the view's.
+# $(1) design, $(2) stage, $(3) corner
+define write_tree
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/tree_latency.tcl \
+	  RUN_LOG_NAME_STEM=tree_$(3) ABSTRACT_SOURCE=$(2) CORNERS=$(3) \
+	  CFE_TREE_FILE=$(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/$(1)_$(3).tree
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/tree_latency.tcl \
+	  RUN_LOG_NAME_STEM=tree_$(3)_shift ABSTRACT_SOURCE=$(2) CORNERS=$(3) \
+	  SHIFT_SDC=$(FLOW_DIR)/constraints/$(1)_shift.sdc \
+	  CFE_TREE_FILE=$(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/$(1)_$(3)_shift.tree
+	$(PYTHON) $(FLOW_DIR)/scripts/patch_tree_paths.py $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$(1)_$(3).lib \
+	  --cell $(1) --tree $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/$(1)_$(3).tree \
+	  --tree $(FLOW_BUILD)/$(1)/objects/asap7/$(1)/base/$(1)_$(3)_shift.tree \
+	  --block cfe_quad=$(FLOW_BUILD)/cfe_quad/results/asap7/cfe_quad/base/cfe_quad_$(3).lib
+endef
 
 $(TOP_VIEWS): $(FLOW_BUILD)/sitka_cfe/stamps/generate_abstract.inputs $(FLOW_BUILD)/sitka_cfe/stamps/views.inputs \
   $(FLOW_BUILD)/sitka_cfe/stamps/final.done
 	$(call write_view,sitka_cfe,6_final,slow)
 	$(call write_view,sitka_cfe,6_final,fast)
 	$(call write_view,sitka_cfe,6_final,typ)
+	$(call write_tree,sitka_cfe,6_final,slow)
+	$(call write_tree,sitka_cfe,6_final,fast)
+	$(call write_tree,sitka_cfe,6_final,typ)
 	touch $@
 
 .PHONY: top-views

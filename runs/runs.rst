@@ -228,3 +228,14 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 0 (router), drc pass
      - equal to R3 and R10
      - commit 796d689, clean clone
+   * - V1
+     - both
+     - timing views of R3 and R10 checked; the top's clock tree paths
+       written again from every sink's arrival
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - working tree before the commit that adds ``check-views``

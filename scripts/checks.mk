@@ -16,9 +16,10 @@ PLACED_TOP ?=
 TOP_PLACE_DB = $(call check_results,sitka_cfe)/3_place.odb
 
 .PHONY: checks check-placed check-placed-top check-placed-selftest check-slvt $(addprefix check-slvt-,$(CHECK_LEVELS)) \
-  check-four-state check-four-state-selftest check-scan $(addprefix check-scan-,$(CHECK_LEVELS)) check-scan-selftest
+  check-four-state check-four-state-selftest check-scan $(addprefix check-scan-,$(CHECK_LEVELS)) check-scan-selftest \
+  check-views $(addprefix check-views-,$(CHECK_LEVELS)) check-views-selftest
 checks: check-placed check-placed-selftest check-slvt check-four-state check-four-state-selftest \
-  check-scan check-scan-selftest
+  check-scan check-scan-selftest check-views check-views-selftest
 
 # FLOORPLAN AND SCAN TARGETS
 # The routing layers and chain clocks are read as the ORFS makefile sets them.
@@ -129,3 +130,36 @@ check-scan-selftest: $(DAMAGED_QUAD)
 	grep -q '^ERROR chain [0-9]* of [0-9]* flops' $(SELFTEST)/scan.log
 	grep -q '^FAIL check-scan cfe_quad: 1 of 8 chains broken' $(SELFTEST)/scan.log
 	@echo "PASS check-scan-selftest: the damaged quad fails with one broken chain"
+
+# TIMING VIEWS
+# Each corner's view must come from sessions that read that corner's libraries
+# alone, every delay must fall from SS to TT to FF, and every clock pin needs
+# its tree-path arcs.
+check_views = $(PYTHON) scripts/check_views.py --design $(1) --results $(2) --logs $(3) > $(4) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)' $(4); exit $$status
+
+check-views: $(addprefix check-views-,$(CHECK_LEVELS))
+
+check-views-cfe_quad: quad-views
+check-views-sitka_cfe: top-views
+
+$(addprefix check-views-,$(CHECK_LEVELS)): check-views-%:
+	mkdir -p $(CHECKS_BUILD)/views
+	$(call check_views,$*,$(call check_results,$*),$(FLOW_BUILD)/$*/logs/asap7/$*/base,$(CHECKS_BUILD)/views/$*.log)
+	grep -q '^PASS check-views $*' $(CHECKS_BUILD)/views/$*.log
+
+# A copy of the quad's views whose fast view holds the slow delays, and whose
+# fast session also read a slow library, must fail on both.
+check-views-selftest: quad-views
+	rm -rf $(SELFTEST)/views && mkdir -p $(SELFTEST)/views/results $(SELFTEST)/views/logs
+	cp $(addprefix $(call check_results,cfe_quad)/cfe_quad_,slow.lib typ.lib slow.latency typ.latency fast.latency) \
+	  $(SELFTEST)/views/results/
+	sed 's/^library (cfe_quad_slow)/library (cfe_quad_fast)/' $(call check_results,cfe_quad)/cfe_quad_slow.lib \
+	  > $(SELFTEST)/views/results/cfe_quad_fast.lib
+	cp $(FLOW_BUILD)/cfe_quad/logs/asap7/cfe_quad/base/views_*.log $(SELFTEST)/views/logs/
+	grep -m1 '^read_liberty -corner slow' $(SELFTEST)/views/logs/views_slow.log >> $(SELFTEST)/views/logs/views_fast.log
+	! ( $(call check_views,cfe_quad,$(SELFTEST)/views/results,$(SELFTEST)/views/logs,$(SELFTEST)/views.log) )
+	grep -q '^FAIL views_fast reads libraries of other corners (slow)' $(SELFTEST)/views.log
+	grep -q '^FAIL .* does not fall from SS to TT to FF' $(SELFTEST)/views.log
+	grep -q '^FAIL check-views cfe_quad' $(SELFTEST)/views.log
+	@echo "PASS check-views-selftest: the fast view with slow delays and a slow library fails"

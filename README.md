@@ -116,12 +116,17 @@ Closed:
   sign-off configuration.
 - The hand-off views of both levels (`make handoff`, built on R3's quad and
   R10's top): GDS, LEF, Liberty for SS, TT and FF with the scan ports' shift
-  arcs, netlist, SPEF, SDC and pin order. Their content was not compared
-  with anything beyond the sign-off runs.
+  arcs, netlist, SPEF, SDC and pin order. Each Liberty view comes from
+  sessions that read its own corner's libraries alone, and every delay in
+  the views falls from SS to TT to FF (`check-views`, run V1,
+  `runs/V1_timing_views.rst`). V1 found the top's clock tree paths wrong or
+  missing, because `write_timing_model` leaves out a quad's own latency,
+  and the top's views now carry tree paths measured over every sink. Beyond
+  that check and the sign-off runs, the views were compared with nothing.
 - The flow with our own floorplan, pin, power, scan and clock hooks, and our
   own checks: placed floorplan and scan targets (with a self-test), SLVT
-  share, a four-state run, a scan shift through all 36 chains, Gray buses,
-  clocks and flat timing (each with a self-test).
+  share, a four-state run, a scan shift through all 36 chains, timing views,
+  Gray buses, clocks and flat timing (each with a self-test).
 
 Open (the pending list of sign-off is empty, and no check of our own
 fails):
