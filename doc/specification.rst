@@ -1138,6 +1138,17 @@ down is delivered, and that the outputs are stable while valid and not ready.
        pulsed in test mode must leave the lane running with zero error
        counts. For the first 2 us ``core_clk`` keeps running at 1.3 ns
        beside ``scan_clk``, and no lane may count an underflow.
+       Before test mode, every lane is forced to ESCON and its rx clock is
+       stopped, so that words are written one at a time over five rounds.
+       After an underflow, 11 words leave the lane in acquisition at a fill
+       of 12. The 12th starts reading, and 17 more give a fill of exactly
+       29, which LANE_STATUS shows before the first read is due. A change
+       to 8GFC must then restart reading at once and drain the buffer with
+       exactly seven repeats, one at each fill from 7 to 1. UNF_COUNT,
+       OVF_COUNT, INS_COUNT and DEL_COUNT read back exactly. Last, the fill
+       is held at 8 for every read, where nothing may be repeated, and a
+       change to 1GFC at a fill of 7 or 8 must show the EB running in the
+       first LANE_STATUS read after the LANE_CTRL write.
    * - ``test=cold_start``
      - Each client type started cold, a forced 8GFC with a lane reset (no
        stale data, no underflow or overflow counted), a change from 4GFC to
@@ -1156,7 +1167,9 @@ down is delivered, and that the outputs are stable while valid and not ready.
      - 8GFC on all 16 lanes at +2.5% and then -2.5%. Each frame carries an
        unknown ordered set that ends like an EOF (for example K28.5 D10.4
        D21.3 D21.3) followed by Idle or ARB(ff) words, which stay in the
-       frame and are never deleted or repeated. The link opens with groups of
+       frame and are never deleted or repeated. Its payload ends with six
+       NOS, OLS, LR or LRR sets with D28.5 in place of K28.5, which are data
+       and pass untouched. The link opens with groups of
        two commas and a data word, and each lane must be running within
        6 us. DEL_COUNT and INS_COUNT are non-zero and match the egress
        stream within 2. Then 260 code violations and 130 words with two

@@ -14,7 +14,8 @@ package cfe_client_gen_pkg;
     GEN_GBE_FRAMES,
     GEN_GBE_AN,                 // /C1/ /C2/ only
     GEN_ESCON,                  // idle, sequences and frames
-    GEN_ESCON_SEQ               // continuous sequences
+    GEN_ESCON_SEQ,              // continuous sequences
+    GEN_ESCON_STEADY            // one continuous sequence that never changes
   } gen_mode_e;
 
   localparam int SPECIAL_NONE = 0;
@@ -51,6 +52,7 @@ package cfe_client_gen_pkg;
     int primitive_kind = 0;
     bit frame_faults = 0;       // unknown ordered set and fill words near the end of every FC frame
     int data_run = 0;           // identical data words early in every frame, D21.2, D21.1 or D9.2 in both characters
+    int lookalike_sets = 0;     // NOS, OLS, LR or LRR with D28.5 for K28.5, repeated at the end of every payload
     bit eof_alternate = 0;      // EOF after negative and positive disparity in turn
     bit silent = 0;             // line held at zero, no code groups sent
     char_t escon_foreign = '0;  // if nonzero, K28.5 and this character open every ESCON idle run
@@ -176,9 +178,25 @@ package cfe_client_gen_pkg;
           char_t run_char = (frame_number % 3 == 0) ? dchar(21, 2) : (frame_number % 3 == 1) ? dchar(21, 1) : dchar(9, 2);
           word = {run_char, run_char};
         end
+        if (i >= words - 2 * lookalike_sets && i >= 2 + data_run)
+          word = lookalike_word((i - words) % 2 == 0 ? 0 : 1);
         add_word(word, 0, 0, 1);
       end
       frame_number++;
+    endfunction
+
+    // A primitive sequence as data, with D28.5 in place of K28.5. Only a
+    // real K28.5 makes a primitive sequence, so these words are payload.
+    function logic [17:0] lookalike_word(int half);
+      logic [35:0] chars;
+      case (frame_number % 4)
+        0: chars = fc_nos();
+        1: chars = fc_ols();
+        2: chars = fc_lr();
+        default: chars = fc_lrr();
+      endcase
+      chars[8:0] = dchar(28, 5);
+      return chars[18 * half +: 18];
     endfunction
 
     function void add_fc_frame(int bytes);
@@ -397,6 +415,9 @@ package cfe_client_gen_pkg;
             sequence_changed = 1;
           end
         end
+        GEN_ESCON_STEADY:
+          for (int i = 0; i < 16; i++)
+            add_word({escon_char(0), K28_5}, 1, 1);
         default:
           add_fc_gap(16, 0, 0);
       endcase

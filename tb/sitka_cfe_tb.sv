@@ -84,6 +84,7 @@ module sitka_cfe_tb;
   bit           rx_running [16] = '{default: 1'b1};
   int           rx_rises [16] = '{default: 0};
   int           rx_falls [16] = '{default: 0};
+  int           rx_budget [16] = '{default: 0};    // rising edges left before the clock stops, if not 0
   int           lane_type [16] = '{default: 0};
   int           lane_force [16] = '{default: 0};
   bit           lane_active [16] = '{default: 1'b0};
@@ -179,6 +180,11 @@ module sitka_cfe_tb;
         #(edge_time - $realtime);
         rx_clk[lane] = 1;
         rx_rises[lane]++;
+        if (rx_budget[lane] > 0) begin
+          rx_budget[lane]--;
+          if (rx_budget[lane] == 0)
+            rx_running[lane] = 0;
+        end
         edge_time += period / 2.0;
         #(edge_time - $realtime);
         rx_clk[lane] = 0;
@@ -1852,7 +1858,180 @@ module sitka_cfe_tb;
       write_lane_ctrl(lane, 0);
     wait_running(16'hFFFF, 6000.0);
     #1000;
+    exact_fill();
     scan_clock_traffic();
+  endtask
+
+  // EXACT FILL
+  // A lane whose rx clock is stopped writes nothing, so the bench can clock
+  // in words one at a time and knows the fill to the word. The lanes are
+  // forced to ESCON, which reads a word every 100 core cycles, and carry one
+  // continuous sequence, whose words are fill units from the fourth on. A
+  // round goes as follows:
+  //  - 11 words after an underflow leave the lane in acquisition, with the
+  //    read pointer half the depth behind, so the fill reads 12,
+  //  - the 12th word starts reading at a fill of 12, and 17 more raise it to
+  //    29, the overflow level, before the first read is due,
+  //  - a change to 8GFC restarts reading at once and drains the buffer, with
+  //    one repeat at each fill from 7 to 1 and then an underflow,
+  //  - 48 more words overflow at once, because the rx side still holds the
+  //    image from before the stop, and the lane re-centres, runs at 8GFC
+  //    and underflows when the clock stops again.
+  // A round moves the write pointer by 77 words, so over five rounds the
+  // fill of 29 is read with the write pointer at every fifth entry, and the
+  // underflows fall at every pointer value modulo 4.
+  localparam int EXACT_ROUNDS = 5;
+
+  // Clocks exactly that many words into each lane of the set.
+  task automatic feed(bit [15:0] lanes, int edges);
+    bit busy = 1;
+    for (int lane = 0; lane < 16; lane++)
+      if (lanes[lane]) begin
+        rx_budget[lane] = edges;
+        rx_running[lane] = 1;
+      end
+    while (busy) begin
+      #0.5;
+      busy = 0;
+      for (int lane = 0; lane < 16; lane++)
+        if (lanes[lane] && rx_budget[lane] != 0)
+          busy = 1;
+    end
+  endtask
+
+  real hold_start = 0.0;
+  int  hold_slots = 0;
+
+  task automatic hold_fill();
+    for (int slot = 5; hold_slots > 0; slot++) begin
+      #(hold_start + 100.0 * slot + 50.0 - now());
+      feed(16'hFFFF, 1);
+      hold_slots--;
+    end
+  endtask
+
+  task automatic force_all(int client_type);
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_force[lane] = client_type;
+      cfg_write(lane_address(lane, LANE_CTRL), 32'(client_type << 1));
+    end
+  endtask
+
+  task automatic exact_fill();
+    logic [31:0] status;
+    logic [31:0] count;
+    real started;
+    for (int lane = 0; lane < 16; lane++) begin
+      stream_paused[lane] = 1;
+      scoreboard[lane].mark_break(1);
+      generator[lane].plan.delete();
+      generator[lane].set_mode(GEN_ESCON_STEADY);
+      clear_counters(lane);
+    end
+
+    // first underflow at 8GFC
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 0;
+    #200;
+    force_all(ESCON);
+    for (int lane = 0; lane < 16; lane++)
+      clear_counters(lane);
+
+    for (int round = 0; round < EXACT_ROUNDS; round++) begin
+      feed(16'hFFFF, EB_DEPTH / 2 - 1);
+      #30;
+      for (int lane = 0; lane < 16; lane++) begin
+        read_lane(lane, LANE_STATUS, status);
+        if (status[0] || status[6] || int'(status[16:10]) != EB_DEPTH / 2)
+          fail($sformatf("lane %0d LANE_STATUS %08h with %0d words since its underflow: expected acquisition at fill %0d",
+                         lane, status, EB_DEPTH / 2 - 1, EB_DEPTH / 2));
+      end
+
+      for (int lane = 0; lane < 16; lane++) begin
+        feed(16'(1 << lane), 1);
+        started = now();
+        #15;
+        feed(16'(1 << lane), EB_DEPTH + 5 - EB_DEPTH / 2);
+        #8;
+        read_lane(lane, LANE_STATUS, status);
+        if (!status[6] || int'(status[16:10]) != EB_DEPTH + 5)
+          fail($sformatf("lane %0d LANE_STATUS %08h %0.0f ns after reading started at fill %0d and %0d more words: expected running at fill %0d",
+                         lane, status, now() - started, EB_DEPTH / 2, EB_DEPTH + 5 - EB_DEPTH / 2, EB_DEPTH + 5));
+        lane_force[lane] = FC8G;
+        cfg_write(lane_address(lane, LANE_CTRL), 32'(FC8G << 1));
+      end
+
+      // overflow, re-centre and underflow at 8GFC
+      #100;
+      feed(16'hFFFF, 2 * EB_DEPTH);
+      #50;
+      force_all(ESCON);
+    end
+
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, UNF_COUNT, count);
+      if (int'(count) != 2 * EXACT_ROUNDS)
+        fail($sformatf("lane %0d UNF_COUNT %0d after %0d drains to empty", lane, count, 2 * EXACT_ROUNDS));
+      read_lane(lane, OVF_COUNT, count);
+      if (int'(count) != EXACT_ROUNDS)
+        fail($sformatf("lane %0d OVF_COUNT %0d after %0d restarts over the overflow level", lane, count, EXACT_ROUNDS));
+      read_lane(lane, INS_COUNT, count);
+      if (int'(count) != (EB_DEPTH / 2 - 5) * EXACT_ROUNDS)
+        fail($sformatf("lane %0d INS_COUNT %0d after %0d drains of tagged words from a fill of %0d, expected %0d", lane,
+                       count, EXACT_ROUNDS, EB_DEPTH / 2, (EB_DEPTH / 2 - 5) * EXACT_ROUNDS));
+      read_lane(lane, DEL_COUNT, count);
+      if (count != 0)
+        fail($sformatf("lane %0d DEL_COUNT %0d with the fill never above HIGH at a read", lane, count));
+    end
+
+    // FILL HELD AT LOW
+    // Reading starts at a fill of 12 and is due every 100 cycles from about
+    // 107 ns on, so the fifth read finds a fill of 8. From then on one word
+    // is clocked in halfway between reads, and every read finds exactly 8,
+    // which is not below LOW. The sequence words carry repeat_tag, so
+    // nothing may be repeated while the fill is held.
+    for (int lane = 0; lane < 16; lane++)
+      read_lane(lane, INS_COUNT, count);
+    feed(16'hFFFF, EB_DEPTH / 2);
+    hold_start = now();
+    hold_slots = 24;
+    fork
+      hold_fill();
+    join_none
+    #(hold_start + 1050.0 - now());
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, INS_COUNT, count);
+      if (count != 0)
+        fail($sformatf("lane %0d INS_COUNT %0d with every read due at a fill of %0d", lane, count, EB_DEPTH / 2 - 4));
+    end
+
+    // RESTART AFTER A RATE CHANGE
+    // At a fill of 7 or 8 the read pointer re-centres 4 or 5 words back, and
+    // the image walks down to it one step a cycle. Reading must restart at
+    // once, so the lane runs again by the first status read after the write,
+    // which samples it 14 core cycles after the write has landed.
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_force[lane] = FC1G;
+      cfg_write(lane_address(lane, LANE_CTRL), 32'(FC1G << 1));
+      read_lane(lane, LANE_STATUS, status);
+      if (!status[6] || int'(status[4:2]) != FC1G)
+        fail($sformatf("lane %0d LANE_STATUS %08h right after a change from ESCON to 1GFC at a fill of %0d or %0d: not running",
+                       lane, status, EB_DEPTH / 2 - 5, EB_DEPTH / 2 - 4));
+    end
+    wait (hold_slots == 0);
+
+    // back to 8GFC
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].plan.delete();
+      generator[lane].set_mode(GEN_FC_FRAMES);
+    end
+    force_all(FC8G);
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 1;
+    wait_running(16'hFFFF, 6000.0);
+    #1000;
+    for (int lane = 0; lane < 16; lane++)
+      stream_paused[lane] = 0;
   endtask
 
   // SCAN CLOCK
@@ -2376,12 +2555,14 @@ module sitka_cfe_tb;
   // fill then peaks near 21 words, which must not be flagged as an overflow.
   // Each lane runs fast and then slow. Every frame also carries twelve
   // identical data words that repeat the second character of NOS, OLS or
-  // LR, which must not pass for a primitive sequence. Faults start only
-  // once the lanes run, because an adapter that takes the forced protocol
-  // in mid-frame counts as between frames until the next SOF. The link
-  // opens with 8.5 us of two comma words and a data word in turn, at the
-  // nominal rate, and each lane must gain sync and run within its first
-  // 6 us.
+  // LR, which must not pass for a primitive sequence. Its payload ends with
+  // six copies of NOS, OLS, LR or LRR in which D28.5 stands for the K28.5,
+  // and these are data too, so none of them may be deleted or repeated
+  // wherever the fill stands. Faults start only once the lanes run, because
+  // an adapter that takes the forced protocol in mid-frame counts as between
+  // frames until the next SOF. The link opens with 8.5 us of two comma words
+  // and a data word in turn, at the nominal rate, and each lane must gain
+  // sync and run within its first 6 us.
   localparam int OPENING_GROUPS = 1200;
 
   task automatic test_frame_faults();
@@ -2401,6 +2582,7 @@ module sitka_cfe_tb;
       clear_counters(lane);
       generator[lane].frame_faults = 1;
       generator[lane].data_run = 12;
+      generator[lane].lookalike_sets = 6;
     end
     #(3.0 * OPENING_GROUPS * NOMINAL_NS[FC8G] - now());
     for (int lane = 0; lane < 16; lane++)
