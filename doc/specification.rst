@@ -1106,14 +1106,22 @@ down is delivered, and that the outputs are stable while valid and not ready.
        of each bad character. Groups of seven idles every 280 words never
        declare GbE, a pattern of three bad, four good and one bad word keeps
        sync, every lane keeps its protocol after one window with a
-       miss, and LANE_STATUS shows no sync on a silent line.
+       miss, and LANE_STATUS shows no sync on a silent line. Last, each
+       lane is reset on comma-free data and gains sync on K28.1 words,
+       which no checker counts. Seven FC Idle sets in its first window must
+       leave the protocol at 0, and eight must declare FC. Four bad words
+       three good words apart must then cost exactly one loss of sync.
    * - ``test=resets``
      - Each reset alone in mid-traffic at its minimum length
        (``core_rst_n``, one ``rx_rst_n_n``, LANE_CTRL.lane_reset), a stopped
        ``rx_clk`` (that lane down and staying down, others unaffected), and
        an access in the first cycle after each reset ends. ``eg_valid``,
        ``cfg_req_ready`` and ``cfg_rsp_valid`` are 0 from the moment
-       ``core_rst_n`` falls, also with ``core_clk`` stopped.
+       ``core_rst_n`` falls, also with ``core_clk`` stopped. LANE_STATUS
+       never shows the EB running while the lane is down. Last, every rx
+       clock stops once its lane has a valid rate, and within 9 us each lane
+       must show ``[0]`` and ``[7]`` set and ``[6]`` clear. Each lane must
+       run again with ``clock_stopped`` clear once its clock returns.
    * - ``test=reset_stress``
      - Resets at their minimum lengths, alone and together, asserted at
        every cycle offset within a reset handshake and a status transfer,
@@ -1126,7 +1134,16 @@ down is delivered, and that the outputs are stable while valid and not ready.
        clear-on-read rule. Eight lanes then see commas of one running
        disparity only while their line slips one bit at a time through all
        20 offsets. Each must be in sync 400 ns after every slip, and
-       LOS_COUNT must read exactly 20.
+       LOS_COUNT must read exactly 20. The same sweep then runs on all 16
+       lanes three times, with RD- commas alone, with RD+ commas alone and
+       with K28.5 D8.4 words, whose bits beside each comma hold six
+       patterns one bit away from a comma. Each lane must end in sync with
+       LOS_COUNT at exactly 20 after each sweep. Last, every lane carries
+       K28.7 D12.1 words at negative disparity, whose second comma lies
+       five bits after the first. A silence and a one-bit slip come before
+       each of the 20 offsets. Only the first silence may cost a loss of
+       sync, because no lane may regain sync on these words, so LOS_COUNT
+       reads exactly 1.
    * - ``test=egress_backpressure``
      - ``eg_ready`` low long enough to fill client buffers to 32 blocks and
        drop (DROP_COUNT read back), recovery, random ``eg_ready``, ``eg_sof``
@@ -1162,7 +1179,9 @@ down is delivered, and that the outputs are stable while valid and not ready.
        three windows with misses, ESCON at 57 to 58 words a rate window
        (client type 0 with protocol 3), /C1/ /C2/ at 7.5% and 8% off rate
        with one or two /I2/ after short runs of pairs, and GbE frames at
-       3%. LANE_STATUS shows no sync during the silence.
+       3%. LANE_STATUS shows no sync during the silence. Last, the lanes
+       return to ESCON, and a violation beside the K28.5 that opens every
+       idle run must take the protocol from 3 to 0 within seven windows.
    * - ``test=frame_faults``
      - 8GFC on all 16 lanes at +2.5% and then -2.5%. Each frame carries an
        unknown ordered set that ends like an EOF (for example K28.5 D10.4

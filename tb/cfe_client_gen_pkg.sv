@@ -15,7 +15,9 @@ package cfe_client_gen_pkg;
     GEN_GBE_AN,                 // /C1/ /C2/ only
     GEN_ESCON,                  // idle, sequences and frames
     GEN_ESCON_SEQ,              // continuous sequences
-    GEN_ESCON_STEADY            // one continuous sequence that never changes
+    GEN_ESCON_STEADY,           // one continuous sequence that never changes
+    GEN_FALSE_COMMA,            // K28.7 D12.1 words, with a second comma five bits on
+    GEN_COMMA_WORDS             // K28.5 D8.4 words
   } gen_mode_e;
 
   localparam int SPECIAL_NONE = 0;
@@ -24,6 +26,10 @@ package cfe_client_gen_pkg;
   localparam int SPECIAL_RD_PLUS = 3;      // payload word that ends at positive disparity
   localparam int SPECIAL_RD_MINUS = 4;
   localparam int SPECIAL_FOREIGN = 5;      // a set that the lane's own checker does not know
+  localparam int SPECIAL_BAD_SECOND = 6;   // character 1 goes out as a code violation
+
+  localparam char_t K28_1 = 9'h13C;
+  localparam char_t K28_7 = 9'h1FC;
 
   typedef struct {
     unit_t unit;
@@ -118,6 +124,13 @@ package cfe_client_gen_pkg;
     int idle_group = 0;
     int idle_spacing = 280;
     int plain_words = 0;
+    // Words with K28.1 in character 0 go out ahead of them. They carry a
+    // comma but are no K28.5 word, so the receiver gains sync on them while
+    // no checker counts a hit or a miss. FC Idle sets follow.
+    int k28_1_words = 0;
+    int fc_idle_sets = 0;
+    // An ESCON idle run opens with K28.5 beside a violation.
+    bit escon_error = 0;
 
     function new(int lane_number, client_ref scoreboard);
       lane = lane_number;
@@ -267,6 +280,12 @@ package cfe_client_gen_pkg;
         for (int i = 0; i < comma_words; i++)
           add_word(gbe_i2(), 0, 0, 0, SPECIAL_GBE_IDLE);
         comma_words = 0;
+        for (int i = 0; i < k28_1_words; i++)
+          add_word({dchar(10, 2), K28_1}, 0, 0);
+        k28_1_words = 0;
+        for (int i = 0; i < fc_idle_sets; i++)
+          add_set(fc_idle(), 0, 0);
+        fc_idle_sets = 0;
         for (int i = 0; i < 4; i++)
           add_word(random_word(), 0, 0, 1);
         plain_words += 4;
@@ -390,6 +409,8 @@ package cfe_client_gen_pkg;
           // character off still sees it beside a K28.5.
           if (escon_foreign != 0 && idles > 0)
             add_word({escon_foreign, K28_5}, 0, 0);
+          if (escon_error && idles > 0)
+            add_word({escon_char(0), K28_5}, 0, 0, 0, SPECIAL_BAD_SECOND);
           for (int i = 0; i < idles; i++)
             add_word({K28_5, K28_5}, 1, 1);
           if ($urandom_range(0, 1) == 1) begin
@@ -418,6 +439,12 @@ package cfe_client_gen_pkg;
         GEN_ESCON_STEADY:
           for (int i = 0; i < 16; i++)
             add_word({escon_char(0), K28_5}, 1, 1);
+        GEN_FALSE_COMMA:
+          for (int i = 0; i < 16; i++)
+            add_word({dchar(12, 1), K28_7}, 0, 0);
+        GEN_COMMA_WORDS:
+          for (int i = 0; i < 16; i++)
+            add_word({dchar(8, 4), K28_5}, 0, 0);
         default:
           add_fc_gap(16, 0, 0);
       endcase
@@ -461,6 +488,12 @@ package cfe_client_gen_pkg;
         error_kind[i] = 0;
       if (current.special == SPECIAL_FOREIGN)
         foreign_sent++;
+      if (current.special == SPECIAL_BAD_SECOND) begin
+        error_kind[1] = 1;
+        cv_sent++;
+        push_expected();
+        return;
+      end
 
       if (current.special == SPECIAL_EOF && rd)
         current.unit.pattern[17:9] = current.unit.pattern[17:9] + 9'd32;

@@ -1425,6 +1425,56 @@ module sitka_cfe_tb;
     end
     if (scoreboard[5].resyncs == 0)
       fail("client 5: the stream never broke off when its line went silent");
+    first_window_hits(7, 0);
+    first_window_hits(8, 1);
+
+    // Four bad words three good words apart. The error count drops only
+    // after four good words in a row, so it reaches four and sync is lost.
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LOS_COUNT, count);
+      generator[lane].script = '{-1, 3, -1, 3, -1, 3, -1, 12};
+    end
+    foreach (generator[lane])
+      while (generator[lane].script.size() != 0)
+        #100;
+    #300;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LOS_COUNT, count);
+      if (count != 1)
+        fail($sformatf("lane %0d LOS_COUNT %0d after four bad words with three good words between them", lane, count));
+    end
+
+    // frames again
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].plain_data = 0;
+    wait_running(16'hFFFF, 6000.0);
+    #1000;
+  endtask
+
+  // FC HITS IN THE FIRST WINDOW
+  // Each lane is reset while it carries data words alone. The line then
+  // sends 48 K28.1 words, on which the lane gains sync, and the given number
+  // of FC Idle sets. The lane leaves reset about 25 words after the reset
+  // starts, so the idles end near word 45 of its first window. Seven hits
+  // are one short of a decision and the protocol must stay 0. Eight
+  // declare FC, which holds while only data follows.
+  task automatic first_window_hits(int sets, int protocol);
+    real longest = 0.0;
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].plain_data = 1;
+      generator[lane].plan.delete();
+    end
+    #200;
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].k28_1_words = 48;
+      generator[lane].fc_idle_sets = sets;
+      rx_reset_after(lane, 0.0);
+      if (rx_period[lane] > longest)
+        longest = rx_period[lane];
+    end
+    #(400.0 * longest + 500.0);
+    for (int lane = 0; lane < 16; lane++)
+      expect_protocol(lane, protocol, $sformatf("after %0d FC Idle sets in the first window", sets));
   endtask
 
   // TEST RESETS
@@ -1454,7 +1504,7 @@ module sitka_cfe_tb;
     // one-write lane reset, status read right after its response
     write_lane_ctrl(6, 1);
     read_lane(6, LANE_STATUS, status);
-    if (!status[0])
+    if (!status[0] || status[6])
       fail($sformatf("lane 6 LANE_STATUS %08h after lane_reset = 1", status));
     write_lane_ctrl(6, 0);
     read_lane(6, LANE_STATUS, status);
@@ -1463,8 +1513,8 @@ module sitka_cfe_tb;
     // lane 9 is down and stays down, the rest run on
     #6000;
     read_lane(9, LANE_STATUS, status);
-    if (!status[0] || !status[7])
-      fail($sformatf("lane 9 with its rx_clk stopped: LANE_STATUS %08h, expected in reset with clock_stopped", status));
+    if (!status[0] || status[6] || !status[7])
+      fail($sformatf("lane 9 with its rx_clk stopped: LANE_STATUS %08h, expected in reset, not running, with clock_stopped", status));
     for (int lane = 0; lane < 16; lane++)
       if (lane != 5 && lane != 6 && lane != 9 && lane != 14 && scoreboard[lane].resyncs != 0)
         fail($sformatf("client %0d broke off during another lane's reset", lane));
@@ -1501,6 +1551,58 @@ module sitka_cfe_tb;
     #2000;
     for (int lane = 0; lane < 16; lane++)
       expect_no_errors(lane, "after the resets");
+    stop_every_clock();
+  endtask
+
+  // STOPPED CLOCK ON EVERY LANE
+  // Every lane must have a valid rate before its clock stops, because only
+  // then is a window without words a cause. Two windows of 4.096 us, the
+  // second free of words, fit in 9 us. The EB of a lane held down this way
+  // never sees the rx side's reset, and must still not show itself running.
+  task automatic stop_every_clock();
+    logic [31:0] status;
+    bit [15:0] pending = 16'hFFFF;
+    real start = now();
+    while (pending != 0 && now() - start < 10000.0) begin
+      for (int lane = 0; lane < 16; lane++)
+        if (pending[lane]) begin
+          read_lane(lane, RATE_COUNT, status);
+          if (status[12])
+            pending[lane] = 0;
+        end
+      #200;
+    end
+    if (pending != 0)
+      fail($sformatf("lanes %04h without a valid rate 10 us after the resets", pending));
+
+    // stop at staggered phases
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_running[lane] = 0;
+      set_cause(lane, CAUSE_CLOCK, 1);
+      #0.61;
+    end
+    #9000;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LANE_STATUS, status);
+      if (!status[0] || status[6] || !status[7])
+        fail($sformatf("lane %0d with its rx_clk stopped: LANE_STATUS %08h, expected in reset, not running, clock_stopped",
+                       lane, status));
+    end
+
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_running[lane] = 1;
+      set_cause(lane, CAUSE_CLOCK, 0);
+    end
+    wait_running(16'hFFFF, 12000.0);
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LANE_STATUS, status);
+      if (status[7])
+        fail($sformatf("lane %0d LANE_STATUS %08h running again with clock_stopped still set", lane, status));
+      clear_counters(lane);
+    end
+    #2000;
+    for (int lane = 0; lane < 16; lane++)
+      expect_no_errors(lane, "after every rx_clk stopped");
   endtask
 
   // TEST RESET STRESS
@@ -1783,6 +1885,103 @@ module sitka_cfe_tb;
       expect_read(REG_LEVEL + 13'(lane), 0, 32'hFFFF_FFC0);
       if (POSITIVE_LANES[lane] || NEGATIVE_LANES[lane])
         check_identity(lane, 0, "on commas of one polarity");
+    end
+
+    // Every lane then sweeps all twenty bit offsets three times. Lane 9
+    // runs at the 2GFC word rate meanwhile, so that it regains sync as
+    // quickly as the others.
+    rx_period[9] = NOMINAL_NS[FC2G];
+    for (int kind = 0; kind < 3; kind++)
+      comma_sweep(kind);
+    false_comma_sweep();
+
+    // fill again on every lane
+    set_ppm(9, 12.0 * 9 - 90.0);
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].set_mode(GEN_FC_FILL);
+    wait_running(16'hFFFF, 6000.0);
+    for (int lane = 0; lane < 16; lane++) begin
+      scoreboard[lane].mark_break(1);
+      stream_paused[lane] = 0;
+    end
+    #2000;
+  endtask
+
+  // COMMA SWEEP
+  // The line carries fill with RD- commas alone (kind 0), fill with RD+
+  // commas alone (kind 1), or K28.5 D8.4 words (kind 2). Fill keeps the
+  // disparity in front of every K28.5, so the polarity is set once at the
+  // switch, which may cost a disparity error but no loss of sync. K28.5
+  // D8.4 puts six patterns that differ from a comma in one bit beside every
+  // comma. A lane that misses the comma at one offset is out of sync at the
+  // next slip and cannot lose sync there, so LOS_COUNT must read exactly 20.
+  task automatic comma_sweep(int kind);
+    logic [31:0] data;
+    string name = (kind == 0) ? "fill with RD- commas" : (kind == 1) ? "fill with RD+ commas" : "K28.5 D8.4 words";
+    for (int lane = 0; lane < 16; lane++) begin
+      stream_paused[lane] = 1;
+      generator[lane].plan.delete();
+      generator[lane].fill_r_rdy = 0;
+      generator[lane].set_mode((kind == 2) ? GEN_COMMA_WORDS : GEN_FC_FILL);
+      if (kind < 2)
+        generator[lane].rd = bit'(kind);
+    end
+    #500;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LANE_STATUS, data);
+      if (!data[1])
+        fail($sformatf("lane %0d LANE_STATUS %08h, no sync on %s", lane, data, name));
+      read_lane(lane, LOS_COUNT, data);
+      if (data != 0)
+        fail($sformatf("lane %0d LOS_COUNT %0d after its line changed to %s", lane, data, name));
+    end
+
+    for (int offset = 0; offset < 20; offset++) begin
+      for (int lane = 0; lane < 16; lane++)
+        generator[lane].slip(1);
+      #400;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LANE_STATUS, data);
+      if (!data[1])
+        fail($sformatf("lane %0d LANE_STATUS %08h, no sync after 20 slips on %s", lane, data, name));
+      read_lane(lane, LOS_COUNT, data);
+      if (data != 20)
+        fail($sformatf("lane %0d LOS_COUNT %0d after 20 slips on %s", lane, data, name));
+    end
+  endtask
+
+  // FALSE COMMAS
+  // K28.7 followed by D12.1 at negative disparity carries a second comma
+  // five bits after its own, and the words still decode cleanly. Once a
+  // silence has taken sync away, the aligner finds two offsets that
+  // disagree and must never reach sync again. Each slip moves the pair to
+  // the next bit offset. Only the first silence may cost a loss of sync.
+  task automatic false_comma_sweep();
+    logic [31:0] data;
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].plan.delete();
+      generator[lane].set_mode(GEN_FALSE_COMMA);
+      generator[lane].rd = 0;
+    end
+    for (int offset = 0; offset < 20; offset++) begin
+      for (int lane = 0; lane < 16; lane++)
+        generator[lane].silent = 1;
+      #100;
+      for (int lane = 0; lane < 16; lane++) begin
+        generator[lane].slip(1);
+        generator[lane].silent = 0;
+      end
+      #600;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, LANE_STATUS, data);
+      if (data[1])
+        fail($sformatf("lane %0d LANE_STATUS %08h, sync on K28.7 D12.1 words, whose commas lie five bits apart", lane, data));
+      read_lane(lane, LOS_COUNT, data);
+      if (data != 1)
+        fail($sformatf("lane %0d LOS_COUNT %0d after 20 silences on K28.7 D12.1 words, so it gained sync on them",
+                       lane, data));
     end
   endtask
 
@@ -2544,6 +2743,23 @@ module sitka_cfe_tb;
         fail($sformatf("lane %0d repeated no idle on GbE frames 3%% slow", lane));
       expect_no_errors(lane, "on GbE frames 3% off nominal");
     end
+
+    // ESCON again, with a violation beside the K28.5 that opens every idle
+    // run. That word is no idle and no sequence, so each window holds an
+    // ESCON miss and the protocol must clear.
+    for (int lane = 0; lane < 16; lane++) begin
+      retrain(lane, ESCON, GEN_ESCON, 0.0);
+      rx_period[lane] = NOMINAL_NS[FC8G];
+    end
+    while (rx_resets_pending())
+      #10;
+    wait_protocol(16'hFFFF, 3, 8.0 * WINDOW_NS, "on ESCON words again");
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].escon_error = 1;
+    wait_protocol(16'hFFFF, 0, 7.0 * WINDOW_NS, "with K28.5 beside a violation in every idle run");
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].escon_error = 0;
+    wait_protocol(16'hFFFF, 3, 4.0 * WINDOW_NS, "once the violations stop");
   endtask
 
   // TEST FRAME FAULTS
@@ -2658,8 +2874,11 @@ module sitka_cfe_tb;
       "workload": limit_ns = 110000.0;
       "protocol_mix": limit_ns = 90000.0;
       "cold_start": limit_ns = 95000.0;
-      "ordered_sets": limit_ns = 200000.0;
+      "ordered_sets": limit_ns = 230000.0;
       "frame_faults": limit_ns = 100000.0;
+      "config_link": limit_ns = 150000.0;
+      "resets": limit_ns = 90000.0;
+      "line_errors": limit_ns = 90000.0;
       default: limit_ns = 60000.0;
     endcase
     fork
