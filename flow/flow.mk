@@ -147,6 +147,10 @@ top-views: $(TOP_VIEWS)
 
 $(FLOW_BUILD)/sitka_cfe/stamps/synth.done: $(QUAD_VIEWS)
 
+# The top's stamps hash the quad's views, so they are taken only once the views
+# exist. Taken before, they miss the views, and the next make reruns every stage.
+sitka_cfe-stamps: $(QUAD_VIEWS)
+
 # BUMPS
 # Feed points of the top's supply nets for sign-off's drop analysis, taken from
 # the M9 straps of the floorplan.
