@@ -20,7 +20,16 @@ first extension        28/30, 19/20   27/30, 19/20   28/30, 20/20   23/30 (fail)
 0c49ed2                28/30, 19/20   27/30, 19/20   28/30, 20/20   27/30, 15/20   21/30 (fail)
 5a434c9                28/30, 19/20   27/30, 19/20   not run        not run        not run
 8911dcc                28/30, 19/20   27/30, 19/20   28/30, 20/20   27/30, 15/20   27/30, 17/20
+b33c924                28/30, 19/20   29/30, 19/20   28/30, 20/20   27/30, 17/20   30/30, 17/20
+4ea3964                28/30, 19/20   29/30, 19/20   28/30, 20/20   27/30, 18/20   30/30, 18/20
 =====================  =============  =============  =============  =============  =============
+
+A fifth draw, ``--seed 5`` at the top, was first run on b33c924 and caught
+24 of 30 (17 of 20 in control), which fails. On 4ea3964 it catches 29 of 30
+and 19 of 20. The rows for b33c924 and 4ea3964 were measured on working
+trees whose bench files equal those commits, with ``--only
+design,bench,mutants``, except the default draws of 4ea3964, which come
+from its whole sign-off runs.
 
 The bars are 26 of 30 and 14 of 20. The first extension was not committed
 on its own, and 0c49ed2 holds it. Its seed 2 figure came from a tree just
@@ -51,11 +60,38 @@ What the bench gained
   window, in ``test=ordered_sets``, ``test=line_errors`` and
   ``test=frame_faults``.
 
-The twelve runs take about 34 s together on RTL, against signoff's 40.
+On b33c924:
+
+* ``test=egress_backpressure`` first stops every rx clock with the lanes on
+  ESCON and writes words one at a time, so that the elastic buffer's fill is
+  known exactly: 12 in acquisition after 11 words, 29 after 17 more. A change
+  to 8GFC must drain it with one repeat at each fill from 7 to 1, and at a
+  fill held at 8 nothing may be repeated.
+* ``test=frame_faults`` ends each payload with NOS, OLS, LR and LRR shapes
+  led by D28.5, which are data.
+
+On 4ea3964, each new phase at the end of its run, so that no earlier random
+stream moves:
+
+* Commas of each running disparity, and K28.5 D8.4 words, at all 20 bit
+  offsets on every lane, and K28.7 D12.1 words, which never give sync, in
+  ``test=config_link``.
+* A stopped rx clock on every lane, seen in LANE_STATUS, in ``test=resets``.
+* FC declared on the eighth Idle set of a window and not on the seventh,
+  and spaced bad words that cost one loss of sync, in ``test=line_errors``.
+* A violation beside the K28.5 that opens each ESCON idle run, in
+  ``test=ordered_sets``.
+
+A check for seed-3 control mutant 97 first went into a random stretch of
+``test=ordered_sets``. It shifted that run's random stream, and seed-4
+mutant 4 then survived, so the check was moved to a directed phase at the
+end of the run. Some mutants are caught only by a random stretch, and a
+change there can lose them.
+
+The twelve runs take about 38 s together on RTL, against signoff's 40.
 
 Survivors
 ---------
 
-The survivors of each draw on 8911dcc, with our reading of each, are
-listed under Status in the README. Those of seed 4 (7, 24 and 29) can be
-caught and are open.
+The survivors of each draw on 4ea3964, with our reading of each, are
+listed under Status in the README.

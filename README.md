@@ -16,9 +16,9 @@ the configuration unit.
 Both levels are signed off by the `signoff` command. The RTL is frozen at
 commit 89614ad. The partition `cfe_quad` is laid out by run R3 and the top
 `sitka_cfe`, built on that quad, by run R10 (commit 75acea2), and a clean
-checkout rebuilds both with equal netlists and figures (run M2). With the bench of commit
-8911dcc, both say SIGNOFF PASS (the quad with 27 checks, the top with 30):
-DRC, LVS, equivalence,
+checkout rebuilds both with equal netlists and figures (runs M2 and M3).
+With the bench of commit 4ea3964, both say SIGNOFF PASS (the quad with 27
+checks, the top with 30): DRC, LVS, equivalence,
 gate-level simulation, setup and hold in both modes at every corner, clocks,
 slew and port buffers, constrained endpoints, static IR drop, mutants and
 the 850 Mchar/s goal among them. Our own checks pass too, flat timing
@@ -35,11 +35,11 @@ typical view only.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sustained rate per client | 850 Mchar/s | 850 | bench `test=workload`, e798c71 |
-| bench runs on RTL | all pass | 12 of 12 | signoff on 8911dcc (top) |
-| line and branch coverage | 90% | 99.8% lines, 99.4% branches | signoff coverage on 8911dcc (top) |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on 8911dcc (top) |
-| mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff on 8911dcc (quad) |
-| mutants, top, other draws | 26 of 30, 14 of 20 | seed 2: 28 of 30, 20 of 20; seed 3: 27 of 30, 15 of 20; seed 4: 27 of 30, 17 of 20 | `--seed N` on 8911dcc, `runs/B1_mutant_draws.rst` |
+| bench runs on RTL | all pass | 12 of 12 | signoff on 4ea3964 (top) |
+| line and branch coverage | 90% | 99.8% lines, 99.6% branches | signoff coverage on 4ea3964 (top) |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff on 4ea3964 (top) |
+| mutants, quad | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff on 4ea3964 (quad) |
+| mutants, top, other draws | 26 of 30, 14 of 20 | seed 2: 28 of 30, 20 of 20; seed 3: 27 of 30, 18 of 20; seed 4: 30 of 30, 18 of 20; seed 5: 29 of 30, 19 of 20 | `--seed N` on the bench of 4ea3964, `runs/B1_mutant_draws.rst` |
 | setup at SS, quad | WNS >= 0 | +166 ps | signoff on R3 |
 | setup at SS, top | WNS >= 0 | +33.8 ps | signoff on R10 (top) |
 | hold, top, both modes | >= 0 | +23.9 ps (shift, FF) | signoff on R10 (top) |
@@ -52,8 +52,9 @@ typical view only.
 | register clock-pin slew at TT, top | 60 ps | 42.0 ps (R8: 60.05 ps) | signoff on R10 (top) |
 | global route overflow | 0 | 0 at both levels | R3 quad, R10 top |
 | router violations | 0 | 0 at both levels | R3 quad, R10 top |
-| whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff on 8911dcc (R3's layout, `runs/final_quad_signoff.txt`); R3 (`runs/R3_quad_signoff.txt`) and M2 |
-| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff on 8911dcc (R10's layout, `runs/final_top_signoff.txt`); R10 (75acea2, `runs/R10_top_signoff.txt`) and M2 |
+| whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff on 4ea3964 (R3's layout, `runs/final_quad_signoff.txt`); R3 (`runs/R3_quad_signoff.txt`), M2 and M3 |
+| whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff on 4ea3964 (R10's layout, `runs/final_top_signoff.txt`); R10 (75acea2, `runs/R10_top_signoff.txt`), M2 and M3 |
+| DRC window draws, top | pass | default draw and seeds 2 and 3, 203 of 1012 windows each, all pass | `--only drc --seed N` on R10, `runs/D1_drc_draws.rst` |
 | DRC, LVS, routing, top | clean | pass | signoff on R10 (top) |
 | equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R10 (top, `runs/R10_top_signoff.txt`) |
 | power, top workload | | 152.9 mW at TT | signoff on R10 (top) |
@@ -81,19 +82,22 @@ Closed:
   every depth from 24 to 40.
 - The self-checking testbench (twelve runs) and its reference model.
   signoff's lock, design, bench, coverage, gate simulation and mutants pass
-  at both levels on commit 8911dcc (mutants: quad 27 of 30 and 19 of 20,
+  at both levels on commit 4ea3964 (mutants: quad 29 of 30 and 19 of 20,
   top 28 of 30 and 19 of 20).
   Since 796d689 the bench counts errors and fill units past 255, runs test
   mode on `scan_clk` with the rx clocks, `core_clk` and the rx resets left
-  active, sweeps single-polarity commas through every bit offset, and holds
-  the FC, ESCON and GbE identification under more off-rate and faulty
-  traffic on all sixteen lanes. Other draws at the top rose from 19 (seed
-  2), 23 (seed 3) and 21 (seed 4) of 30 to 28, 27 and 27
+  active, and holds the FC, ESCON and GbE identification under more
+  off-rate and faulty traffic on all sixteen lanes. Since b33c924 it writes
+  the elastic buffer one word at a time with the rx clocks stopped and
+  checks its fill, repeats and restarts exactly. Since 4ea3964 it sends
+  commas of each running disparity at all 20 bit offsets on every lane and
+  stops every lane's rx clock. Other draws at the top rose from 19 (seed
+  2), 23 (seed 3), 21 (seed 4) and 24 (seed 5) of 30 to 28, 27, 30 and 29
   (`runs/B1_mutant_draws.rst`).
 - The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks), and again
-  with 27 checks, lock included, on commit 8911dcc.
+  with 27 checks, lock included, on commit 4ea3964.
 - The top `sitka_cfe`: SIGNOFF PASS on run R10 (29 checks, 30 with lock on
-  commit 8911dcc,
+  commit 4ea3964,
   `runs/R10_top_signoff.txt`; records `runs/R10_top.rst`, `runs/R9_top.rst`,
   and `runs/R5_R6_top.rst` for runs R5 to R8). Since R4, a supply grid with
   M8 and M9 at 2.0 um and the bumps on the straps' crossings took the static
@@ -132,7 +136,7 @@ Open (the pending list of sign-off is empty, and no check of our own
 fails):
 
 - Mutants that survive the default draw while the check passes (top and
-  quad runs on commit 8911dcc). For these no legal stimulus was found:
+  quad runs on commit 4ea3964):
   - quad 22 (`candidate_last` bit 0 inverted while no type is ready), quad
     104 (`status_start` with `!rx_reset` stuck at 1) and top 110 (a lane
     counter's reset value) are, by our reading of the RTL, equivalent in
@@ -143,32 +147,42 @@ fails):
   - top 9 (the quad arbiter's last grant after reset) changes only the
     order in which lanes are served, each within 4 cycles, and the
     specification sets no latency that fine.
-  - quad 19 and top 3 (`image_down` in the elastic buffer) delay a restart
-    after a rate change by a few to about 24 core cycles, and quad 18
-    (`repeat_bound` bit 0 stuck at 0) allows a repeat at a fill of 8, which
-    the specification forbids. Both need a cycle-exact model of the buffer's
-    fill, which the scoreboard does not have, and stay uncaught.
-- Other mutant draws at the top pass, but with little to spare, and each
-  new draw so far has found gaps that the bench then had to close. All
-  three were measured on commit 8911dcc.
-  Their survivors, with our reading:
+  - top 3 (`image_down` bit 2 in the elastic buffer) changes how long the
+    pointer image takes to walk back after a rate change. By a model of
+    the walk it is mostly shorter and only sometimes 6 to 8 cycles longer,
+    so the restart check of `test=egress_backpressure` sees it only by
+    chance. It is open.
+- Other draws at the top pass, seeds 2 to 5 on the bench of 4ea3964, and
+  each new draw so far has found gaps that the bench then had to close
+  (seed 5 caught 24 of 30 on b33c924). Their survivors, with our reading:
   - seed 2: 20 (the overflow flag one word early, inside the one-word
     margin that a depth of 24 leaves) and 24 (`read_clear` stuck at 0, whose
-    image lines up with the read pointer before reading needs it). Both
-    look equivalent in legal use, but neither is proven.
+    image walks to zero during the half-depth wait anyway). Both look
+    equivalent in legal use, but neither is proven.
   - seed 3: 3 (`status_cv` bit 7, which needs 128 code violations in one
     status interval of about ten cycles), 11 (the arbiter's first grant,
-    equivalent while blocks are at least 8 words apart) and 27 (a bit of
-    the raw pointer difference in `filled`, equivalent at a depth of 24).
-  - seed 4: 7 (`rd_fill` with a negative raw difference, seen only in
-    LANE_STATUS's fill field during an overflow), 24 (`fill_base` bit 1,
-    which lets reading start up to two words early and needs an exact count
-    of writes) and 29 (`fc_primitive` without its K28.5 test, which needs
-    frame data shaped like a primitive sequence with D28.5). All three can
-    be caught, and are open.
+    order of service only), 27 (bits 0 and 1 of the raw pointer difference
+    in `filled`, equivalent at a depth of 24), and in control 93
+    (`lead_sync` set in reset, which a stale FC Idle word before a reset
+    could show) and 106 (the overflow flag one word late).
+  - seed 4: in control 104 (the overflow flag one word late) and 106 (a
+    configuration transfer started while the lane is down, which carries
+    the same data).
+  - seed 5: 5 (`flags[3].valid` stuck at 1 in the rate adapter, which tags
+    an FC Idle word written last before a loss of sync, inside the stretch
+    that the scoreboard accepts after a loss of sync) and control 97 (an
+    LR test that ignores its third character, which a set outside the FC
+    table in each FC gap would show). Both can be caught and are open.
+- Some mutants are caught only in random stretches of a run, so a change
+  to those stretches can lose them. A check once added to a random stretch
+  of `test=ordered_sets` lost seed-4 mutant 4 that way, and it now runs in a
+  directed phase at the end of the run.
 - The bench accepts a block that was on its way when an rx reset started for
   2 us after the reset, so stale data on a lane that has delivered nothing yet
   is caught only after that window.
+- DRC is judged on drawn windows: at the top three draws of 203 of the 1012
+  windows passed (`runs/D1_drc_draws.rst`), and the quad had one draw of
+  36 of 90. How far the top's draws overlap was not worked out.
 
 Die outline (run R1): an L, the bounding box of 432.864 x 227.340 um
 (98,407 um2) less the northwest notch of 194.832 x 113.670 um (22,147 um2)
@@ -183,6 +197,14 @@ netlists, SDC and SPEF equal those of R3 and R10 but for the SPEF's date,
 and every own check and timing report passed with R10's figures. The
 earlier run M1 (`runs/M1_clean_signoff.rst`) rebuilt R9's flow the same way
 and ended with an error on flat timing alone, which R10 closed.
+
+Run M3 (`runs/M3_clean_signoff.rst`) repeated it on commit 9ffdbb6, which
+adds the timing-view check. Both levels were rebuilt with netlists, SDC and
+databases byte-equal to R3's and R10's, and both said SIGNOFF PASS (27 and
+30 checks, `record` included). The view check's target then started the top
+again from synthesis, because the top's stamps had been taken before the
+quad's views existed. Commit 0eaad25 orders them. M3 was not repeated with
+that fix.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
 8911dcc with an empty HOME, in 15 minutes on seven cores beside a sign-off
