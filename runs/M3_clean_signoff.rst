@@ -32,9 +32,31 @@ top's stamps wait for the quad's views, and ``make -n top-synth`` on an
 empty build now lists the views ahead of the top's stamps.
 
 M3 was left to finish the needless second build of the top and the own
-checks on it. What it gave is below.
+checks on it.
 
 Result of the remaining steps
 -----------------------------
 
-Not yet finished when this record was written.
+``make signoff`` ended with exit status 0 at 19:40, 4 hours 8 minutes after
+the start, the second build of the top included. That build gave a final
+netlist byte-equal to the first and a database byte-equal to R10's, and
+the top's three Liberty views, with their tree paths written again, are
+byte-equal to those in the signed-off build. Every own check and report
+passed:
+
+============================  ==============================================
+check                         result
+============================  ==============================================
+check-placed (and self-test)  pass, quad utilization 57.4%
+check-slvt                    quad 8.8%, top 6.1% of cells (limit 32%)
+check-four-state (self-test)  pass
+check-scan (and self-test)    36 chains at the top, 8 in the quad, all flush
+check-views (and self-test)   quad 368, top 514 delay arcs in order
+gray-report                   worst delay 112.7 ps, spread 101.0 ps
+clock-report                  core_clk insertion 510.6 ps, skew 79.4 ps
+flat-timing                   setup +42.4 ps, hold +7.6 ps
+============================  ==============================================
+
+The sign-off runs in M3 used the bench of 9ffdbb6. The bench of 4ea3964
+was signed off on R3's and R10's databases, which M3 shows to be the ones a
+clean checkout builds.

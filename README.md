@@ -62,7 +62,7 @@ typical view only.
 | static IR drop, quad | 0.5% | pass | signoff on R3 |
 | power, quad workload | | 9.63 mW at TT | signoff on R3 |
 | quad starting utilization | 58% | 57.5% | check-placed, R1 |
-| SLVT share | at most 32% | quad 8.8% (R3), top 8.1% (R1) | check-slvt |
+| SLVT share | at most 32% | quad 8.8% (R3), top 6.1% (R10) | check-slvt in M3 |
 | core_clk insertion, flat | 595 ps | 510.6 ps at SS | clock-report on R10 (`runs/R10_clock_report.md`) |
 | core_clk skew across both levels | 100 ps | 79.4 ps at SS, 56.3 ps at FF (R8: 121.1 ps at SS) | clock-report on R10 |
 | rx_clk insertion and skew | 595 ps, 80 ps | at most 257 ps, at most 17 ps at SS | clock-report on R10 |
@@ -203,15 +203,17 @@ adds the timing-view check. Both levels were rebuilt with netlists, SDC and
 databases byte-equal to R3's and R10's, and both said SIGNOFF PASS (27 and
 30 checks, `record` included). The view check's target then started the top
 again from synthesis, because the top's stamps had been taken before the
-quad's views existed. Commit 0eaad25 orders them. M3 was not repeated with
-that fix.
+quad's views existed. Commit 0eaad25 orders them. That second build came
+out byte-equal too, and `make signoff` ended with exit status 0 after 4
+hours 8 minutes with every own check and report passing. M3 was not
+repeated with the fix.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
-8911dcc with an empty HOME, in 15 minutes on seven cores beside a sign-off
-run: unit tests, lock, design, bench, coverage and mutants at both levels,
-the quad's flow through placement with the placed-design check and its
-self-test, and the early checks of both levels. In a clone outside the
-project's own folder the lock check reads N/A.
+0eaad25 with an empty HOME, in 16 minutes on eight cores beside M3: unit
+tests, lock, design, bench, coverage and mutants at both levels, the quad's
+flow through placement with the placed-design check and its self-test, and
+the early checks of both levels. In a clone outside the project's own
+folder the lock check reads N/A.
 
 ## Tools
 
