@@ -23,7 +23,8 @@ gate-level simulation, setup and hold in both modes at every corner, clocks,
 slew and port buffers, constrained endpoints, static IR drop, mutants and
 the 850 Mchar/s goal among them. Our own checks pass too, flat timing
 across both levels included. The open items are weaknesses of the bench
-(see Status). The picture is the top of run R10.
+and a DRC that is judged on drawn windows (see Status). The picture is the
+top of run R10.
 
 ## Targets and results
 
@@ -68,6 +69,7 @@ typical view only.
 | rx_clk insertion and skew | 595 ps, 80 ps | at most 257 ps, at most 17 ps at SS | clock-report on R10 |
 | Gray bus spread and delay | 200 ps, 700 ps | 101.0 ps, 112.7 ps at SS, flat | gray-report on R10 (`runs/R10_gray_report.md`) |
 | flat setup and hold, both modes | >= 0 | setup +42.4 ps, hold +7.6 ps (R9: -11.4 ps in shift) | flat-timing on R10 (`runs/R10_flat_timing.md`) |
+| timing views | one corner a session, delays fall SS to TT to FF, tree paths on every clock pin | pass, quad 368 and top 514 arcs (before V1 the top's rx clocks had no tree path) | check-views on R3 and R10, V1 and M3 (`runs/V1_timing_views.rst`) |
 | static IR drop, top | 2.5% | VSS 1.45%, VDD 1.20% (R4: 3.41% and 2.26%) | signoff on R10 (top) |
 | cells, four quads and the top | about 116,000 | about 148,000 at the smallest depth (24) | R1 |
 
