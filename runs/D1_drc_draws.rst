@@ -27,7 +27,42 @@ break too (317,765 in the seed-2 draw) are not judged by the check, and we
 did not read them.
 
 Seeds 2 and 3 at the top ran on seven cores each, one after the other, and
-seeds 4 and 5 side by side with the quad's draws after them. We did not
-work out how far the draws overlap, so the share of each die that the deck
-has seen is not known. If the draws were independent, five draws of 20% of
-the top's windows would leave about a third of them unseen.
+seeds 4 and 5 side by side with the quad's draws after them.
+
+Overlap of the draws
+--------------------
+
+The windows are the squares of a grid of about 10 um over the die's bounding
+box (44 by 23 at the top, 10 by 9 at the quad), and each draw keeps its cuts
+in ``drc/window*.gds``. ``scripts/drc_windows.py`` places every cut on its
+square again, as the square whose box, enlarged by the cut's margin of
+0.6 um, touches the most of the cut's shapes, and takes the union over the
+draws. A cut with no wiring above M1 holds only the tap cell that sign-off
+adds, and lies in the notch.
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff/sitka_cfe/drc build/drc_seeds/top_s2/drc ...
+
+=========  =====================  ==============  ===========  ==============
+level      draw                   cuts in notch   new squares  squares so far
+=========  =====================  ==============  ===========  ==============
+top        default                18              185          185
+top        2                      19              75           260
+top        3                      25              55           315
+top        4                      14              53           368
+top        5                      16              47           415
+quad       default                0               36           36
+quad       2                      0               20           56
+quad       3                      0               14           70
+=========  =====================  ==============  ===========  ==============
+
+Every cut of a draw landed on a square of its own, so the placement is
+consistent, though one or two cuts in each top draw fitted two squares
+equally and were given the first. About 209 of the top's 1012 squares lie
+wholly in the notch, which leaves about 803 that hold part of the die. The
+five top draws have therefore seen about half of the die (415 squares), and
+the quad's three draws 70 of its 90 squares. The draw favours squares that
+hold more wires, so each new seed adds fewer squares than an independent
+draw would (47 for the fifth). The other half of the top and 20 squares of
+the quad have not been through the deck. The script was checked only by
+that consistency and by the notch cuts, not against a list of the windows
+from sign-off itself, which prints none.
