@@ -1106,11 +1106,21 @@ down is delivered, and that the outputs are stable while valid and not ready.
        of each bad character. Groups of seven idles every 280 words never
        declare GbE, a pattern of three bad, four good and one bad word keeps
        sync, every lane keeps its protocol after one window with a
-       miss, and LANE_STATUS shows no sync on a silent line. Last, each
-       lane is reset on comma-free data and gains sync on K28.1 words,
+       miss, and LANE_STATUS shows no sync on a silent line. Each lane is
+       then reset on comma-free data and gains sync on K28.1 words,
        which no checker counts. Seven FC Idle sets in its first window must
        leave the protocol at 0, and eight must declare FC. Four bad words
        three good words apart must then cost exactly one loss of sync.
+       Next, each FC lane gets the same four bad words with the fourth in
+       the second word of an R_RDY after an EOF, so that sync drops right
+       after the first word of an Idle, and comma-free data then drains the
+       buffer.
+       That word is no whole fill unit, so LOS_COUNT, CV_COUNT and
+       UNF_COUNT must read 1, 4 and 1 with INS_COUNT at 0. Last, every lane
+       is reset with its rx clock stepped one edge at a time while the line
+       carries K28.5 D21.4 words, which the character path still holds at
+       the release. K28.1 words and eight FC Idle sets follow, and FC must
+       be declared from the first window.
    * - ``test=resets``
      - Each reset alone in mid-traffic at its minimum length
        (``core_rst_n``, one ``rx_rst_n_n``, LANE_CTRL.lane_reset), a stopped
@@ -1179,9 +1189,12 @@ down is delivered, and that the outputs are stable while valid and not ready.
        three windows with misses, ESCON at 57 to 58 words a rate window
        (client type 0 with protocol 3), /C1/ /C2/ at 7.5% and 8% off rate
        with one or two /I2/ after short runs of pairs, and GbE frames at
-       3%. LANE_STATUS shows no sync during the silence. Last, the lanes
+       3%. LANE_STATUS shows no sync during the silence. The lanes then
        return to ESCON, and a violation beside the K28.5 that opens every
        idle run must take the protocol from 3 to 0 within seven windows.
+       Then the lanes return to FC with an LR whose third character is
+       D10.2 in every gap, which no FC entry matches, and the protocol must
+       go from 1 to 0 within seven windows.
    * - ``test=frame_faults``
      - 8GFC on all 16 lanes at +2.5% and then -2.5%. Each frame carries an
        unknown ordered set that ends like an EOF (for example K28.5 D10.4

@@ -27,6 +27,7 @@ package cfe_client_gen_pkg;
   localparam int SPECIAL_RD_MINUS = 4;
   localparam int SPECIAL_FOREIGN = 5;      // a set that the lane's own checker does not know
   localparam int SPECIAL_BAD_SECOND = 6;   // character 1 goes out as a code violation
+  localparam int SPECIAL_SYNC_LOST = 7;    // first word after the receiver has lost sync
 
   localparam char_t K28_1 = 9'h13C;
   localparam char_t K28_7 = 9'h1FC;
@@ -52,6 +53,7 @@ package cfe_client_gen_pkg;
     bit ficon = 0;
     int eof_kind = -1;          // 0 EOFt, 1 EOFn, 2 EOFa, 3 EOFni, -1 any
     bit foreign_sets = 0;       // K28.5 D5.6 D5.6 D5.6 at the start of every FC gap, an FC Idle before every GbE /S/
+    logic [35:0] near_miss = '0; // if nonzero, this set opens every FC gap instead
     int foreign_sent = 0;
     bit fill_r_rdy = 0;         // an R_RDY among every 16 fill words of GEN_FC_FILL
     int primitive_words = 600;
@@ -131,6 +133,9 @@ package cfe_client_gen_pkg;
     int fc_idle_sets = 0;
     // An ESCON idle run opens with K28.5 beside a violation.
     bit escon_error = 0;
+    // The next FC frame ends in a loss of sync right after the first word of
+    // an Idle (see add_sync_loss).
+    bit sync_loss = 0;
 
     function new(int lane_number, client_ref scoreboard);
       lane = lane_number;
@@ -232,21 +237,53 @@ package cfe_client_gen_pkg;
     // inside the frame and must pass untouched.
     localparam int FAULT_TAIL = 12;     // payload words after the fault
 
+    // Each set is assigned on its own line, because Verilator fills only the
+    // first element of an array initialiser made of function calls.
     function void add_frame_fault();
-      logic [35:0] unknown [4] = '{set4(K28_5, dchar(10, 4), dchar(21, 3), dchar(21, 3)),
-                                   set4(K28_5, dchar(21, 1), dchar(21, 6), dchar(21, 6)),
-                                   set4(K28_5, dchar(20, 4), dchar(21, 7), dchar(21, 7)),
-                                   set4(K28_5, dchar(10, 5), dchar(21, 3), dchar(21, 3))};
+      logic [35:0] unknown [4];
+      unknown[0] = set4(K28_5, dchar(10, 4), dchar(21, 3), dchar(21, 3));
+      unknown[1] = set4(K28_5, dchar(21, 1), dchar(21, 6), dchar(21, 6));
+      unknown[2] = set4(K28_5, dchar(20, 4), dchar(21, 7), dchar(21, 7));
+      unknown[3] = set4(K28_5, dchar(10, 5), dchar(21, 3), dchar(21, 3));
       add_set(unknown[frame_number % 4], 0, 0);
       for (int i = 0; i < 4; i++)
         add_set((frame_number % 8 < 4) ? fc_idle() : fc_arb_ff(), 0, 0);
+    endfunction
+
+    // Four bad words, three good words apart, take the receiver out of sync
+    // one word after the fourth. The fourth is the second word of an R_RDY
+    // after an EOF, so the last word written is the first word of an Idle,
+    // which is no whole fill unit. Comma-free data follows for longer than
+    // the buffer holds, so that the buffer drains to an underflow, and R_RDY
+    // sets bring sync back without any fill word.
+    function void add_sync_loss();
+      logic [35:0] r_rdy = fc_r_rdy();
+      add_set(fc_sof($urandom_range(0, 7)), 0, 0);
+      add_payload(12);
+      for (int i = 0; i < 3; i++) begin
+        add_word(random_word(), 0, 0, 1, SPECIAL_BAD_SECOND);
+        if (i < 2)
+          for (int j = 0; j < 3; j++)
+            add_word(random_word(), 0, 0, 1);
+      end
+      add_set(fc_eof($urandom_range(0, 3), 0), 0, 0, SPECIAL_EOF);
+      add_word(r_rdy[17:0], 0, 0);
+      add_word(r_rdy[35:18], 0, 0, 0, SPECIAL_BAD_SECOND);
+      add_set(fc_idle(), 0, 0);
+      add_word(random_word(), 0, 0, 0, SPECIAL_SYNC_LOST);
+      for (int i = 0; i < 47; i++)
+        add_word(random_word(), 0, 0);
+      for (int i = 0; i < 4; i++)
+        add_set(fc_r_rdy(), 0, 0);
     endfunction
 
     // A fill word may go only if neither of the next two transmission words
     // is the SOF that ends the gap.
     function void add_fc_gap(int words, bit with_r_rdy, bit sof_follows);
       int r_rdy_at = (with_r_rdy && words >= 3) ? $urandom_range(0, words - 3) : -1;
-      if (foreign_sets)
+      if (near_miss != '0)
+        add_set(near_miss, 0, 0, SPECIAL_FOREIGN);
+      else if (foreign_sets)
         add_set(set4(K28_5, dchar(5, 6), dchar(5, 6), dchar(5, 6)), 0, 0, SPECIAL_FOREIGN);
       for (int i = 0; i < words; i++) begin
         if (i == r_rdy_at)
@@ -305,6 +342,11 @@ package cfe_client_gen_pkg;
       opening_groups = 0;
       case (mode)
         GEN_FC_FRAMES: begin
+          if (sync_loss) begin
+            add_sync_loss();
+            sync_loss = 0;
+            return;
+          end
           add_fc_frame(frame_bytes());
           add_fc_gap(gap_words(), $urandom_range(0, 3) == 0, 1);
         end
@@ -488,6 +530,8 @@ package cfe_client_gen_pkg;
         error_kind[i] = 0;
       if (current.special == SPECIAL_FOREIGN)
         foreign_sent++;
+      if (current.special == SPECIAL_SYNC_LOST)
+        expected.mark_break(1);
       if (current.special == SPECIAL_BAD_SECOND) begin
         error_kind[1] = 1;
         cv_sent++;

@@ -85,6 +85,7 @@ module sitka_cfe_tb;
   int           rx_rises [16] = '{default: 0};
   int           rx_falls [16] = '{default: 0};
   int           rx_budget [16] = '{default: 0};    // rising edges left before the clock stops, if not 0
+  logic [19:0]  line_words [16][$];                // sent ahead of the generator's words
   int           lane_type [16] = '{default: 0};
   int           lane_force [16] = '{default: 0};
   bit           lane_active [16] = '{default: 1'b0};
@@ -189,7 +190,7 @@ module sitka_cfe_tb;
         #(edge_time - $realtime);
         rx_clk[lane] = 0;
         if (!scan_running)
-          rx_data[lane] = generator[lane].next_word();
+          rx_data[lane] = (line_words[lane].size() > 0) ? line_words[lane].pop_front() : generator[lane].next_word();
         rx_falls[lane]++;
       end
     end
@@ -1449,6 +1450,118 @@ module sitka_cfe_tb;
       generator[lane].plain_data = 0;
     wait_running(16'hFFFF, 6000.0);
     #1000;
+    idle_before_loss();
+  endtask
+
+  // IDLE CUT BY A LOSS OF SYNC
+  // Each FC lane loses sync right after the first word of an Idle, and its
+  // buffer then drains to an underflow. That word is no whole fill unit, so
+  // it may not be repeated, and nothing else read at a low fill is fill.
+  task automatic idle_before_loss();
+    logic [31:0] count;
+    bit [15:0] lanes = 16'h7777;
+    int expected [4] = '{1, 4, 1, 0};
+    int register [4] = '{LOS_COUNT, CV_COUNT, UNF_COUNT, INS_COUNT};
+    for (int lane = 0; lane < 16; lane++)
+      if (lanes[lane]) begin
+        clear_counters(lane);
+        generator[lane].sync_loss = 1;
+      end
+    for (int lane = 0; lane < 16; lane++)
+      while (lanes[lane] && generator[lane].sync_loss)
+        #20;
+    #2500;
+    for (int lane = 0; lane < 16; lane++)
+      if (lanes[lane])
+        for (int i = 0; i < 4; i++) begin
+          read_lane(lane, register[i], count);
+          if (int'(count) != expected[i])
+            fail($sformatf("lane %0d counter %0h reads %0d after a loss of sync that cut an Idle, expected %0d", lane,
+                           register[i], count, expected[i]));
+        end
+    wait_running(lanes, 6000.0);
+    stale_word_at_release();
+  endtask
+
+  // STALE WORD AT AN RX RESET RELEASE
+  // The rx clocks are stopped and then stepped one edge at a time, with
+  // time for the core side to answer between edges. Every lane is reset
+  // while its line carries K28.5 D21.4 words, which the character path
+  // still holds when the reset ends. They go on for four edges after the
+  // release, and then K28.1 words follow, on which the lane gains sync while
+  // no checker counts, and eight FC Idle sets. A checker that took the held
+  // K28.5 word as a word in sync would count an FC miss in the first
+  // window, and FC must be declared from that window.
+  localparam int RESET_EDGES = 9;
+
+  function automatic logic [19:0] encode_word(int lane, char_t first, char_t second);
+    logic [9:0] code [2];
+    char_t chars [2] = '{first, second};
+    for (int i = 0; i < 2; i++) begin
+      code[i] = enc_code[generator[lane].rd][chars[i]];
+      generator[lane].rd = enc_rd[generator[lane].rd][chars[i]];
+    end
+    return {code[1], code[0]};
+  endfunction
+
+  task automatic stale_word_at_release();
+    real longest = 0.0;
+    for (int lane = 0; lane < 16; lane++) begin
+      stream_paused[lane] = 1;
+      scoreboard[lane].mark_break(1);
+      rx_running[lane] = 0;
+      if (rx_period[lane] > longest)
+        longest = rx_period[lane];
+    end
+    #(longest + 10.0);
+
+    // line words, from the next edge on
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].plan.delete();
+      generator[lane].current_valid = 0;
+      generator[lane].bits = '0;
+      generator[lane].nbits = 0;
+      generator[lane].plain_data = 1;
+      line_words[lane].delete();
+      repeat (RESET_EDGES + 3)
+        line_words[lane].push_back(encode_word(lane, K28_5, dchar(21, 4)));
+      repeat (48)
+        line_words[lane].push_back(encode_word(lane, K28_1, dchar(10, 2)));
+      repeat (8) begin
+        line_words[lane].push_back(encode_word(lane, K28_5, dchar(21, 4)));
+        line_words[lane].push_back(encode_word(lane, dchar(21, 5), dchar(21, 5)));
+      end
+    end
+
+    // reset held for RESET_EDGES edges, released with the clock low
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 0;
+      set_cause(lane, CAUSE_RX_RESET, 1);
+    end
+    feed(16'hFFFF, RESET_EDGES);
+    #20;
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1;
+      set_cause(lane, CAUSE_RX_RESET, 0);
+    end
+    repeat (16) begin
+      #20;
+      feed(16'hFFFF, 1);
+    end
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 1;
+    #(400.0 * longest + 500.0);
+    for (int lane = 0; lane < 16; lane++)
+      expect_protocol(lane, 1, "after a reset released on held K28.5 words and eight FC Idle sets");
+
+    // frames again
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].plain_data = 0;
+    wait_running(16'hFFFF, 6000.0);
+    #1000;
+    for (int lane = 0; lane < 16; lane++)
+      stream_paused[lane] = 0;
+    #2000;
   endtask
 
   // FC HITS IN THE FIRST WINDOW
@@ -2760,6 +2873,33 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++)
       generator[lane].escon_error = 0;
     wait_protocol(16'hFFFF, 3, 4.0 * WINDOW_NS, "once the violations stop");
+    fc_near_miss();
+  endtask
+
+  // FC NEAR MISS
+  // An LR whose third character is D10.2 matches no FC entry, so the FC
+  // checker must count a miss for it. One opens every gap of the FC stream,
+  // and the protocol must clear.
+  task automatic fc_near_miss();
+    logic [35:0] near_miss = set4(K28_5, dchar(9, 2), dchar(10, 2), dchar(9, 2));
+    int sent [16];
+    for (int lane = 0; lane < 16; lane++)
+      retrain(lane, FC8G, GEN_FC_EVERY_SET, 0.0);
+    while (rx_resets_pending())
+      #10;
+    wait_protocol(16'hFFFF, 1, 8.0 * WINDOW_NS, "on every FC set before the near miss");
+
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].near_miss = near_miss;
+      sent[lane] = generator[lane].foreign_sent;
+    end
+    wait_protocol(16'hFFFF, 0, 7.0 * WINDOW_NS, "with an LR near miss in every gap");
+    for (int lane = 0; lane < 16; lane++) begin
+      if (generator[lane].foreign_sent - sent[lane] < 8)
+        fail($sformatf("lane %0d sent only %0d near misses", lane, generator[lane].foreign_sent - sent[lane]));
+      generator[lane].near_miss = '0;
+    end
+    wait_protocol(16'hFFFF, 1, 4.0 * WINDOW_NS, "once the near misses stop");
   endtask
 
   // TEST FRAME FAULTS
