@@ -240,6 +240,18 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 0 (router), drc pass
      - equal to R3 and R10
      - commit 9ffdbb6, clean clone
+   * - M4
+     - both
+     - GDS from a clean checkout, whole signoff run at both levels
+       (SIGNOFF PASS, 27 and 30 checks), own checks pass; the top built
+       once, 2 h 56 min in all
+     - 0 (worst +166 quad, +34 top)
+     - 0
+     - +6.9 quad, +23.9 top
+     - 0
+     - 0 (router), drc pass
+     - equal to R3 and R10
+     - commit fe7bb12, clean clone
    * - V1
      - both
      - timing views of R3 and R10 checked; the top's clock tree paths
