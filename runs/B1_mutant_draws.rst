@@ -88,7 +88,34 @@ mutant 4 then survived, so the check was moved to a directed phase at the
 end of the run. Some mutants are caught only by a random stretch, and a
 change there can lose them.
 
-The twelve runs take about 38 s together on RTL, against signoff's 40.
+On dcfddcb, again each new phase at the end of its run:
+
+* In ``test=line_errors``, each FC lane loses sync right after the first
+  word of an Idle that follows an EOF and an R_RDY, and comma-free data then
+  drains its buffer. LOS_COUNT, CV_COUNT, UNF_COUNT and INS_COUNT must read
+  1, 4, 1 and 0, so the cut Idle word may not be repeated. The moment of the
+  loss rests on the aligner dropping sync one word after the fourth error,
+  which is the RTL's latency and not a figure of the specification.
+* Also in ``test=line_errors``, every lane is reset with its rx clock
+  stepped one edge at a time while the line carries K28.5 D21.4 words,
+  which the character path still holds at the release. K28.1 words and
+  eight FC Idle sets follow, and FC must be declared from the first window.
+* In ``test=ordered_sets``, an LR whose third character is D10.2 opens every
+  FC gap, and the protocol must fall from 1 to 0 within seven windows.
+* ``test=frame_faults`` now sends all four unknown ordered sets. Verilator
+  filled only the first element of their array initialiser, which is made
+  of function calls (a SIDEEFFECT warning), so three of every four had been
+  D0.0 data words since the phase was written. Each set is now assigned on
+  its own line, and a print of the sets showed all four on the line.
+
+Each new check failed on the mutant it was written for, with the bench
+built against that mutant's netlist from a sign-off mutants folder: seed-5
+mutant 5 (lane 9, INS_COUNT 1), seed-3 control 93 (lane 8, protocol 0) and
+seed-5 control 97 (lane 9).
+
+The twelve runs took about 38 s together on RTL on 4ea3964. On dcfddcb
+sign-off reports 42 s, with a note that over 40 s makes gate simulation and
+mutants slow. It is a note, not a failure, and the runs were not shortened.
 
 Survivors
 ---------

@@ -19,6 +19,9 @@ top        5             203      pass, 0 judged violations    1151 s
 quad       default       36       pass, 0 judged violations    in the whole run
 quad       2             36       pass, 0 judged violations    186 s
 quad       3             36       pass, 0 judged violations    211 s
+quad       4             36       pass, 0 judged violations    1267 s
+quad       5             36       pass, 0 judged violations    1406 s
+quad       6             36       pass, 0 judged violations    2180 s
 =========  ============  =======  ===========================  ==========
 
 Each draw also compared the GDS with the database (no wire, via, pin or
@@ -27,7 +30,8 @@ break too (317,765 in the seed-2 draw) are not judged by the check, and we
 did not read them.
 
 Seeds 2 and 3 at the top ran on seven cores each, one after the other, and
-seeds 4 and 5 side by side with the quad's draws after them.
+seeds 4 and 5 side by side with the quad's draws after them. The quad's
+seeds 4 to 6 ran later on one core each, beside other runs.
 
 Overlap of the draws
 --------------------
@@ -53,6 +57,9 @@ top        5                      16              47           415
 quad       default                0               36           36
 quad       2                      0               20           56
 quad       3                      0               14           70
+quad       4                      0               11           81
+quad       5                      0               1            82
+quad       6                      0               1            83
 =========  =====================  ==============  ===========  ==============
 
 Every cut of a draw landed on a square of its own, so the placement is
@@ -60,9 +67,10 @@ consistent, though one or two cuts in each top draw fitted two squares
 equally and were given the first. About 209 of the top's 1012 squares lie
 wholly in the notch, which leaves about 803 that hold part of the die. The
 five top draws have therefore seen about half of the die (415 squares), and
-the quad's three draws 70 of its 90 squares. The draw favours squares that
+the quad's six draws 83 of its 90 squares. The draw favours squares that
 hold more wires, so each new seed adds fewer squares than an independent
-draw would (47 for the fifth). The other half of the top and 20 squares of
-the quad have not been through the deck. The script was checked only by
+draw would (47 for the fifth at the top, one each for the quad's fifth and
+sixth). The other half of the top and 7 squares of the quad have not been
+through the deck. The script was checked only by
 that consistency and by the notch cuts, not against a list of the windows
 from sign-off itself, which prints none.

@@ -55,7 +55,7 @@ typical view only.
 | router violations | 0 | 0 at both levels | R3 quad, R10 top |
 | whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff on 4ea3964 (R3's layout, `runs/final_quad_signoff.txt`); R3 (`runs/R3_quad_signoff.txt`), M2 and M3 |
 | whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff on 4ea3964 (R10's layout, `runs/final_top_signoff.txt`); R10 (75acea2, `runs/R10_top_signoff.txt`), M2 and M3 |
-| DRC window draws | pass | top: default and seeds 2 to 5, 203 of 1012 windows each, 415 distinct squares of the die; quad: default and seeds 2 and 3, 36 of 90 each, 70 distinct; all pass | `--only drc --seed N` on R3 and R10, `runs/D1_drc_draws.rst` |
+| DRC window draws | pass | top: default and seeds 2 to 5, 203 of 1012 windows each, 415 distinct squares of the die; quad: default and seeds 2 to 6, 36 of 90 each, 83 distinct; all pass | `--only drc --seed N` on R3 and R10, `runs/D1_drc_draws.rst` |
 | DRC, LVS, routing, top | clean | pass | signoff on R10 (top) |
 | equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R10 (top, `runs/R10_top_signoff.txt`) |
 | power, top workload | | 152.9 mW at TT | signoff on R10 (top) |
@@ -183,9 +183,9 @@ fails):
   2 us after the reset, so stale data on a lane that has delivered nothing yet
   is caught only after that window.
 - DRC is judged on drawn windows: at the top five draws of 203 of the 1012
-  windows passed, and at the quad three draws of 36 of 90
+  windows passed, and at the quad six draws of 36 of 90
   (`runs/D1_drc_draws.rst`). Together they cover 415 of the about 803
-  squares that hold part of the top's die, and 70 of the quad's 90
+  squares that hold part of the top's die, and 83 of the quad's 90
   (`scripts/drc_windows.py`), so about half of the top has not been through
   the deck.
 
