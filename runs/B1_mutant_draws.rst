@@ -22,14 +22,15 @@ first extension        28/30, 19/20   27/30, 19/20   28/30, 20/20   23/30 (fail)
 8911dcc                28/30, 19/20   27/30, 19/20   28/30, 20/20   27/30, 15/20   27/30, 17/20
 b33c924                28/30, 19/20   29/30, 19/20   28/30, 20/20   27/30, 17/20   30/30, 17/20
 4ea3964                28/30, 19/20   29/30, 19/20   28/30, 20/20   27/30, 18/20   30/30, 18/20
+dcfddcb                28/30, 19/20   29/30, 19/20   28/30, 20/20   27/30, 19/20   30/30, 18/20
 =====================  =============  =============  =============  =============  =============
 
 A fifth draw, ``--seed 5`` at the top, was first run on b33c924 and caught
 24 of 30 (17 of 20 in control), which fails. On 4ea3964 it catches 29 of 30
-and 19 of 20. The rows for b33c924 and 4ea3964 were measured on working
-trees whose bench files equal those commits, with ``--only
-design,bench,mutants``, except the default draws of 4ea3964, which come
-from its whole sign-off runs.
+and 19 of 20, and on dcfddcb 30 of 30 and 20 of 20. The rows for b33c924
+and 4ea3964 were measured on working trees whose bench files equal those
+commits, with ``--only design,bench,mutants``, except the default draws of
+4ea3964 and dcfddcb, which come from their whole sign-off runs.
 
 The bars are 26 of 30 and 14 of 20. The first extension was not committed
 on its own, and 0c49ed2 holds it. Its seed 2 figure came from a tree just
@@ -120,5 +121,9 @@ mutants slow. It is a note, not a failure, and the runs were not shortened.
 Survivors
 ---------
 
-The survivors of each draw on 4ea3964, with our reading of each, are
-listed under Status in the README.
+The survivors of each draw on dcfddcb, with our reading of each, are
+listed under Status in the README. The draws on dcfddcb ran on the
+committed files: seeds 2 to 5 with ``--only design,bench,mutants`` and the
+default draws in the whole sign-off runs. The new checks were first
+measured on the working tree before the frame-fault fix (the quad's
+default draw excepted), with the same scores in every draw.
