@@ -240,11 +240,11 @@ byte-equal to those of R3 and R10. The bench changed after fe7bb12, and the
 sign-off of the final bench ran on R3's and R10's layouts.
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
-0eaad25 with an empty HOME, in 16 minutes on eight cores beside M3: unit
-tests, lock, design, bench, coverage and mutants at both levels, the quad's
-flow through placement with the placed-design check and its self-test, and
-the early checks of both levels. In a clone outside the project's own
-folder the lock check reads N/A.
+7e8299c with an empty HOME, in 17 minutes on seven cores: unit tests, lock,
+design, bench, coverage and mutants at both levels, the quad's flow through
+placement with the placed-design check and its self-test, and the early
+checks of both levels. Later commits changed documents alone. In a clone
+outside the project's own folder the lock check reads N/A.
 
 ## Tools
 
