@@ -101,11 +101,13 @@ Closed:
   draws at the top rose from 19 (seed 2), 23 (seed 3), 21 (seed 4) and 24
   (seed 5) of 30 to 28, 27, 30 and 30 (`runs/B1_mutant_draws.rst`).
 - The partition `cfe_quad`: SIGNOFF PASS on run R3 (26 checks), and again
-  with 27 checks, lock included, on commit dcfddcb.
-- The top `sitka_cfe`: SIGNOFF PASS on run R10 (29 checks, 30 with lock on
-  commit dcfddcb,
-  `runs/R10_top_signoff.txt`; records `runs/R10_top.rst`, `runs/R9_top.rst`,
-  and `runs/R5_R6_top.rst` for runs R5 to R8). Since R4, a supply grid with
+  with 27 checks, lock included, on commit dcfddcb
+  (`runs/final_quad_signoff.txt`).
+- The top `sitka_cfe`: SIGNOFF PASS on run R10 (29 checks,
+  `runs/R10_top_signoff.txt`), and again with 30 checks, lock included, on
+  commit dcfddcb (`runs/final_top_signoff.txt`). The records are
+  `runs/R10_top.rst`, `runs/R9_top.rst`, and `runs/R5_R6_top.rst` for runs
+  R5 to R8. Since R4, a supply grid with
   M8 and M9 at 2.0 um and the bumps on the straps' crossings took the static
   drop from 3.41% to 1.45%; the rx port buffers stand in a strip of rows
   under the quads, between each die pin and its quad pin; and the quad's
