@@ -16,6 +16,11 @@ top        2             203      pass, 0 judged violations    1131 s
 top        3             203      pass, 0 judged violations    1124 s
 top        4             203      pass, 0 judged violations    1057 s
 top        5             203      pass, 0 judged violations    1151 s
+top        6             203      pass, 0 judged violations    1135 s
+top        7             203      pass, 0 judged violations    1318 s
+top        8             203      pass, 0 judged violations    1242 s
+top        9             203      pass, 0 judged violations    1368 s
+top        10            203      pass, 0 judged violations    1449 s
 quad       default       36       pass, 0 judged violations    in the whole run
 quad       2             36       pass, 0 judged violations    186 s
 quad       3             36       pass, 0 judged violations    211 s
@@ -31,7 +36,8 @@ did not read them.
 
 Seeds 2 and 3 at the top ran on seven cores each, one after the other, and
 seeds 4 and 5 side by side with the quad's draws after them. The quad's
-seeds 4 to 6 ran later on one core each, beside other runs.
+seeds 4 to 6 ran later on one core each, beside other runs, and the top's
+seeds 6 to 10 on eight and seven cores, two at a time.
 
 Overlap of the draws
 --------------------
@@ -44,7 +50,7 @@ square again, as the square whose box, enlarged by the cut's margin of
 draws. A cut with no wiring above M1 holds only the tap cell that sign-off
 adds, and lies in the notch.
 
-    $PYTHON_EXE scripts/drc_windows.py build/signoff/sitka_cfe/drc build/drc_seeds/top_s2/drc ...
+    $PYTHON_EXE scripts/drc_windows.py --jobs 7 build/signoff/sitka_cfe/drc build/drc_seeds/top_s2/drc ...
 
 =========  =====================  ==============  ===========  ==============
 level      draw                   cuts in notch   new squares  squares so far
@@ -54,6 +60,11 @@ top        2                      19              75           260
 top        3                      25              55           315
 top        4                      14              53           368
 top        5                      16              47           415
+top        6                      16              42           457
+top        7                      18              34           491
+top        8                      26              30           521
+top        9                      16              27           548
+top        10                     18              26           574
 quad       default                0               36           36
 quad       2                      0               20           56
 quad       3                      0               14           70
@@ -66,11 +77,13 @@ Every cut of a draw landed on a square of its own, so the placement is
 consistent, though one or two cuts in each top draw fitted two squares
 equally and were given the first. About 209 of the top's 1012 squares lie
 wholly in the notch, which leaves about 803 that hold part of the die. The
-five top draws have therefore seen about half of the die (415 squares), and
-the quad's six draws 83 of its 90 squares. The draw favours squares that
+ten top draws have therefore seen 574 of them, about 71%, and the quad's
+six draws 83 of its 90 squares. The draw favours squares that
 hold more wires, so each new seed adds fewer squares than an independent
-draw would (47 for the fifth at the top, one each for the quad's fifth and
-sixth). The other half of the top and 7 squares of the quad have not been
-through the deck. The script was checked only by
+draw would (26 for the tenth at the top, one each for the quad's fifth and
+sixth). About 229 squares of the top and 7 of the quad have not been
+through the deck. Each quad square stands four times in the top's die, so
+the top's draws also see parts of the quad that its own draws missed, but
+we did not map them back. The script was checked only by
 that consistency and by the notch cuts, not against a list of the windows
 from sign-off itself, which prints none.

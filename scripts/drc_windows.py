@@ -2,6 +2,7 @@
 import argparse
 import glob
 import math
+import multiprocessing
 import sys
 
 import klayout.db as db
@@ -35,7 +36,7 @@ def read_window(path):
         wired = wired or (layer in WIRING_LAYERS and not region.is_empty())
         boxes.extend(shape.bbox().to_dtype(layout.dbu) for shape in region.each())
     if outline is None:
-        raise SystemExit(f"{path}: no outline")
+        raise RuntimeError(f"{path}: no outline")
     if not wired:
         return None, False, None
 
@@ -51,7 +52,7 @@ def read_window(path):
             line = min(int((box.center().y - outline.bottom) / height), lines - 1)
             candidates.add((column, line))
     if not candidates:
-        raise SystemExit(f"{path}: no small shapes to place the window by")
+        raise RuntimeError(f"{path}: no small shapes to place the window by")
 
     scores = []
     for column, line in candidates:
@@ -68,7 +69,9 @@ def read_window(path):
 def main():
     parser = argparse.ArgumentParser(description="squares of the die that sampled DRC runs covered")
     parser.add_argument("folders", nargs="+", help="drc folders of signoff runs, one per draw")
+    parser.add_argument("--jobs", type=int, default=1)
     arguments = parser.parse_args()
+    pool = multiprocessing.Pool(arguments.jobs)
 
     seen = set()
     total = None
@@ -79,8 +82,7 @@ def main():
         squares = []
         ties = 0
         empty = 0
-        for path in files:
-            square, tie, count = read_window(path)
+        for square, tie, count in pool.map(read_window, files):
             if square is None:
                 empty += 1
                 continue

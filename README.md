@@ -55,7 +55,7 @@ typical view only.
 | router violations | 0 | 0 at both levels | R3 quad, R10 top |
 | whole signoff run, quad | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff on dcfddcb (R3's layout, `runs/final_quad_signoff.txt`); R3 (`runs/R3_quad_signoff.txt`), M2 to M4 |
 | whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff on dcfddcb (R10's layout, `runs/final_top_signoff.txt`); R10 (75acea2, `runs/R10_top_signoff.txt`), M2 to M4 |
-| DRC window draws | pass | top: default and seeds 2 to 5, 203 of 1012 windows each, 415 distinct squares of the die; quad: default and seeds 2 to 6, 36 of 90 each, 83 distinct; all pass | `--only drc --seed N` on R3 and R10, `runs/D1_drc_draws.rst` |
+| DRC window draws | pass | top: default and seeds 2 to 10, 203 of 1012 windows each, 574 distinct squares of the die; quad: default and seeds 2 to 6, 36 of 90 each, 83 distinct; all pass | `--only drc --seed N` on R3 and R10, `runs/D1_drc_draws.rst` |
 | DRC, LVS, routing, top | clean | pass | signoff on R10 (top) |
 | equivalence, RTL comparison, gate simulation, crossings, levels, top | pass | pass | signoff on R10 (top, `runs/R10_top_signoff.txt`) |
 | power, top workload | | 152.9 mW at TT | signoff on R10 (top) |
@@ -203,12 +203,12 @@ fails):
   egress-ready cycles, not time.
 - The twelve runs took 41 s in sign-off's top run on dcfddcb, and sign-off
   notes that over 40 s makes gate simulation and mutants slow.
-- DRC is judged on drawn windows: at the top five draws of 203 of the 1012
+- DRC is judged on drawn windows: at the top ten draws of 203 of the 1012
   windows passed, and at the quad six draws of 36 of 90
-  (`runs/D1_drc_draws.rst`). Together they cover 415 of the about 803
+  (`runs/D1_drc_draws.rst`). Together they cover 574 of the about 803
   squares that hold part of the top's die, and 83 of the quad's 90
-  (`scripts/drc_windows.py`), so about half of the top has not been through
-  the deck.
+  (`scripts/drc_windows.py`), so about 229 squares of the top and 7 of the
+  quad have not been through the deck.
 
 Die outline (run R1): an L, the bounding box of 432.864 x 227.340 um
 (98,407 um2) less the northwest notch of 194.832 x 113.670 um (22,147 um2)
@@ -245,7 +245,8 @@ CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
 7e8299c with an empty HOME, in 17 minutes on seven cores: unit tests, lock,
 design, bench, coverage and mutants at both levels, the quad's flow through
 placement with the placed-design check and its self-test, and the early
-checks of both levels. Later commits changed documents alone. In a clone
+checks of both levels. Later commits changed documents and the DRC window
+script, which CI does not run. In a clone
 outside the project's own folder the lock check reads N/A.
 
 ## Tools
