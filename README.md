@@ -246,16 +246,17 @@ CI (`.ci/run`, which runs `make ci`) passed on a clean clone of commit
 design, bench, coverage and mutants at both levels, the quad's flow through
 placement with the placed-design check and its self-test, and the early
 checks of both levels. Later commits changed documents and the DRC window
-script, which CI does not run. In a clone
-outside the project's own folder the lock check reads N/A.
+script, which CI does not run. In a clone outside the project's own folder
+the lock check reads N/A.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS at every level counts as signed off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys (with
-`read_slang`), Verilator, Icarus Verilog and SymbiYosys, all as installed on
-the build machine.
+`read_slang`), Verilator, Icarus Verilog, SymbiYosys and the Python that
+`$PYTHON_EXE` names, with the KLayout module (for `scripts/drc_windows.py`),
+all as installed on the build machine.
 
 ## Use
 
