@@ -75,3 +75,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_client_mchar_per_s"
 min = 850
+
+[[goal]]
+figure = "die_area_um2"
+max = 98410
