@@ -151,3 +151,9 @@ $(addprefix handoff-,cfe_quad sitka_cfe): handoff-%:
 	  cp $(FLOW_BUILD)/$*/results/asap7/$*/base/$*_$$corner.lib $(HANDOFF)/$*/$*_$$corner.lib; \
 	done
 	cp flow/constraints/$*.sdc flow/constraints/$*_shift.sdc $(HANDOFF)/$*/
+
+# LAYOUT PICTURE
+# The README's picture of the routed top, drawn from its database.
+.PHONY: layout-picture
+layout-picture: top-final
+	openroad -python -exit scripts/layout_picture.py $(TOP_RESULTS)/6_final.odb $(BUILD)/sitka_cfe_layout.png
