@@ -17,9 +17,10 @@ TOP_PLACE_DB = $(call check_results,sitka_cfe)/3_place.odb
 
 .PHONY: checks check-placed check-placed-top check-placed-selftest check-slvt $(addprefix check-slvt-,$(CHECK_LEVELS)) \
   check-four-state check-four-state-selftest check-scan $(addprefix check-scan-,$(CHECK_LEVELS)) check-scan-selftest \
+  check-scan-hold-selftest \
   check-views $(addprefix check-views-,$(CHECK_LEVELS)) check-views-selftest
 checks: check-placed check-placed-selftest check-slvt check-four-state check-four-state-selftest \
-  check-scan check-scan-selftest check-views check-views-selftest
+  check-scan check-scan-selftest check-scan-hold-selftest check-views check-views-selftest
 
 # FLOORPLAN AND SCAN TARGETS
 # The routing layers and chain clocks are read as the ORFS makefile sets them.
@@ -95,41 +96,66 @@ check-four-state-selftest:
 # SCAN SHIFT
 # Netlists are written from the latest database of each level, and chain
 # lengths come from the scan stitch line of each level's placement log. At the
-# top, chain 4 + 8q + c runs through quad q's chain c.
-# $(1) level, $(2) netlist
+# top, chain 4 + 8q + c runs through quad q's chain c. The flops whose D pins
+# the quad's shift SDC takes out of hold timing are listed beside the quad's
+# netlist, and the bench watches them at every edge in every quad.
+QUAD_SHIFT_SDC = flow/constraints/cfe_quad_shift.sdc
+# $(1) level, $(2) netlist, $(3) shift SDC whose hold-excepted pins are listed in $(2).hold
 write_scan_netlist = $(call check_need,$(call check_latest,$(1)),check-scan $(1)) && \
-  CHECK_DB=$(call check_latest,$(1)) CHECK_NETLIST=$(2) $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(2).log 2>&1 \
+  CHECK_DB=$(call check_latest,$(1)) CHECK_NETLIST=$(2) $(if $(3),CHECK_HOLD_SDC=$(3)) \
+  $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(2).log 2>&1 \
   || { echo "FAIL check-scan: write_verilog failed, see $(2).log"; exit 1; }
+
+# $(1) quad netlist
+quad_hold = --hold $(QUAD_SHIFT_SDC) cfe_quad $(1).hold
 
 check-scan: check-scan-cfe_quad check-scan-sitka_cfe
 
 check-scan-cfe_quad:
 	mkdir -p $(CHECKS_BUILD)/scan/cfe_quad
-	$(call write_scan_netlist,cfe_quad,$(CHECKS_BUILD)/scan/cfe_quad/cfe_quad.v)
+	$(call write_scan_netlist,cfe_quad,$(CHECKS_BUILD)/scan/cfe_quad/cfe_quad.v,$(QUAD_SHIFT_SDC))
 	$(CHECK_SIM) --name check-scan --top cfe_quad --netlist $(CHECKS_BUILD)/scan/cfe_quad/cfe_quad.v \
 	  --bench tests/cases/scan_shift_tb.sv --work $(CHECKS_BUILD)/scan/cfe_quad \
-	  --chains $(call check_stitch_log,cfe_quad)
+	  --chains $(call check_stitch_log,cfe_quad) $(call quad_hold,$(CHECKS_BUILD)/scan/cfe_quad/cfe_quad.v)
 
 check-scan-sitka_cfe:
 	mkdir -p $(CHECKS_BUILD)/scan/sitka_cfe
 	$(call write_scan_netlist,sitka_cfe,$(CHECKS_BUILD)/scan/sitka_cfe/sitka_cfe.v)
-	$(call write_scan_netlist,cfe_quad,$(CHECKS_BUILD)/scan/sitka_cfe/cfe_quad.v)
+	$(call write_scan_netlist,cfe_quad,$(CHECKS_BUILD)/scan/sitka_cfe/cfe_quad.v,$(QUAD_SHIFT_SDC))
 	$(CHECK_SIM) --name check-scan --top sitka_cfe --define SCAN_TOP \
 	  --netlist $(CHECKS_BUILD)/scan/sitka_cfe/sitka_cfe.v --netlist $(CHECKS_BUILD)/scan/sitka_cfe/cfe_quad.v \
 	  --bench tests/cases/scan_shift_tb.sv --work $(CHECKS_BUILD)/scan/sitka_cfe \
-	  --chains $(call check_stitch_log,sitka_cfe) --chains '$(call check_stitch_log,cfe_quad)*4'
+	  --chains $(call check_stitch_log,sitka_cfe) --chains '$(call check_stitch_log,cfe_quad)*4' \
+	  $(call quad_hold,$(CHECKS_BUILD)/scan/sitka_cfe/cfe_quad.v)
 
 # The damaged quad's open SI pin must break its chain.
 check-scan-selftest: $(DAMAGED_QUAD)
-	CHECK_DB=$(DAMAGED_QUAD) CHECK_NETLIST=$(SELFTEST)/damaged_place.v $(CHECK_OPENROAD) scripts/write_netlist.tcl \
-	  > $(SELFTEST)/damaged_place.v.log 2>&1
+	CHECK_DB=$(DAMAGED_QUAD) CHECK_NETLIST=$(SELFTEST)/damaged_place.v CHECK_HOLD_SDC=$(QUAD_SHIFT_SDC) \
+	  $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(SELFTEST)/damaged_place.v.log 2>&1
 	! $(CHECK_SIM) --name check-scan --top cfe_quad --netlist $(SELFTEST)/damaged_place.v \
 	  --bench tests/cases/scan_shift_tb.sv --work $(SELFTEST)/scan --chains $(call check_stitch_log,cfe_quad) \
-	  > $(SELFTEST)/scan.log
+	  $(call quad_hold,$(SELFTEST)/damaged_place.v) > $(SELFTEST)/scan.log
 	cat $(SELFTEST)/scan.log
 	grep -q '^ERROR chain [0-9]* of [0-9]* flops' $(SELFTEST)/scan.log
 	grep -q '^FAIL check-scan cfe_quad: 1 of 8 chains broken' $(SELFTEST)/scan.log
 	@echo "PASS check-scan-selftest: the damaged quad fails with one broken chain"
+
+# A copy of the quad's netlist with SE of one hold-excepted flop tied low must
+# fail on that flop.
+SE_TIED_FLOP = gen_lane[2].u_lane.u_rx_down_sync.stage_1$$_DFF_P_
+
+check-scan-hold-selftest:
+	mkdir -p $(SELFTEST)/scan_hold
+	$(call write_scan_netlist,cfe_quad,$(SELFTEST)/scan_hold/cfe_quad.v,$(QUAD_SHIFT_SDC))
+	$(PYTHON) tests/cases/tie_scan_enable.py $(SELFTEST)/scan_hold/cfe_quad.v '$(SE_TIED_FLOP)' \
+	  $(SELFTEST)/scan_hold/se_tied.v
+	! $(CHECK_SIM) --name check-scan --top cfe_quad --netlist $(SELFTEST)/scan_hold/se_tied.v \
+	  --bench tests/cases/scan_shift_tb.sv --work $(SELFTEST)/scan_hold --chains $(call check_stitch_log,cfe_quad) \
+	  $(call quad_hold,$(SELFTEST)/scan_hold/cfe_quad.v) > $(SELFTEST)/scan_hold.log
+	cat $(SELFTEST)/scan_hold.log
+	grep -qF 'ERROR hold-excepted $(SE_TIED_FLOP) loaded D instead of SI' $(SELFTEST)/scan_hold.log
+	grep '^FAIL check-scan cfe_quad: ' $(SELFTEST)/scan_hold.log | grep -qF 'loaded D, first $(SE_TIED_FLOP)'
+	@echo 'PASS check-scan-hold-selftest: the quad with SE tied low on $(SE_TIED_FLOP) fails on that flop'
 
 # TIMING VIEWS
 # Each corner's view must come from sessions that read that corner's libraries

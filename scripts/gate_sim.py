@@ -58,6 +58,12 @@ def flop_wrappers(used, flops):
         lines.append(f"  output {', '.join(outputs)};")
         lines.append(f"  wire {', '.join(f'{port}_undelayed' for port in outputs)};")
         connections = ", ".join(f".{port}({port}_undelayed)" if port in outputs else f".{port}({port})" for port in ports)
+        # A scan flop's D reaches the cell through its own net, so the bench can
+        # force the cell's D without driving the logic in front of it.
+        if "SE" in ports and "D" in ports:
+            lines.append("  wire D_cell;")
+            lines.append("  assign D_cell = D;")
+            connections = connections.replace(".D(D)", ".D(D_cell)")
         lines.append(f"  {cell} u_cell ({connections});")
         for port in outputs:
             lines.append(f"  assign #0.02 {port} = {port}_undelayed;")
@@ -110,6 +116,85 @@ def dut_instance(text, top):
     return f"  {top} dut (\n" + ",\n".join(connections) + "\n  );\n", counts
 
 
+def sta_pattern(pattern):
+    """A get_pins pattern, where * and ? are the only wildcards, as a regex."""
+    return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern) + r"\Z")
+
+
+def reference(name):
+    """A hierarchical reference to an instance, escaped where its name needs it."""
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+def module_body(text, module, label):
+    match = re.search(rf"^module\s+{module}\s*\((.*?)^endmodule", text, re.M | re.S)
+    if not match:
+        fail(f"{label}: module {module} is not in the netlists")
+    return match.group(1)
+
+
+def hold_watch(label, sdc, module, pins, text, top, work):
+    """The flops whose pins the shift SDC's hold false path names, found in the
+    netlist by the SDC's own patterns and compared with the pins that OpenROAD
+    matched in the database. Writes the bench's hooks and returns their number."""
+    with open(sdc) as handle:
+        found = re.findall(r"set_false_path -hold -to \[get_pins -hierarchical \{([^}]*)\}\]", handle.read())
+    if len(found) != 1:
+        fail(f"{label}: {sdc} holds {len(found)} hold false paths to get_pins -hierarchical, one expected")
+    patterns = [(sta_pattern(instance), sta_pattern(pin)) for instance, _, pin in
+                (entry.rpartition("/") for entry in found[0].split())]
+
+    flops = set()
+    netlist_pins = set()
+    instances = re.findall(r"^\s*(\w+)\s+\\?(\S+)\s+\((.*?)\);", module_body(text, module, label), re.M | re.S)
+    for cell, name, connections in instances:
+        ports = re.findall(r"\.(\w+)\s*\(", connections)
+        hits = {port for instance, pin in patterns if instance.match(name) for port in ports if pin.match(port)}
+        if not hits:
+            continue
+        if hits != {"D"} or not {"D", "SE", "SI", "QN"} <= set(ports):
+            fail(f"{label}: hold-excepted {name}/{'/'.join(sorted(hits))} is not the D pin of a scan flop ({cell})")
+        flops.add(name)
+        netlist_pins.add(f"{name}/D")
+
+    if not os.path.isfile(pins):
+        fail(f"{label}: the list of hold-excepted pins {pins} is missing")
+    with open(pins) as handle:
+        excepted = {line.strip() for line in handle if line.strip()}
+    if excepted != netlist_pins:
+        example = sorted(netlist_pins ^ excepted)[0]
+        fail(f"{label}: the netlist of {module} matches {len(netlist_pins)} hold-excepted pins, the database "
+             f"{len(excepted)} ({example} is in one only)")
+
+    if top == module:
+        paths = [("dut", "")]
+    else:
+        names = re.findall(rf"^\s*{module}\s+\\?(\S+)\s*\(", module_body(text, top, label), re.M)
+        paths = [(f"dut.{reference(name)}", f"{name}/") for name in names]
+    watched = [(f"{path}.{reference(name)}", f"{shown}{name}") for path, shown in paths for name in sorted(flops)]
+    if not watched:
+        return 0
+
+    # Icarus evaluates a force's right-hand side once, so the bench forces
+    # every D again before each edge.
+    count = len(watched)
+    lines = [f"localparam int HOLD_FLOPS = {count};",
+             f"wire [{count - 1}:0] hold_si, hold_d, hold_qn;",
+             f"logic [{count - 1}:0] hold_drive;",
+             f"string hold_name [{count}];"]
+    for index, (path, shown) in enumerate(watched):
+        lines += [f"assign hold_si[{index}] = {path}.SI;",
+                  f"assign hold_d[{index}] = {path}.D_cell;",
+                  f"assign hold_qn[{index}] = {path}.QN;",
+                  f'initial hold_name[{index}] = "{shown}";']
+    lines.append("task automatic hold_force;")
+    lines += [f"  force {path}.D_cell = hold_drive[{index}];" for index, (path, _) in enumerate(watched)]
+    lines.append("endtask")
+    with open(os.path.join(work, "hold_watch.svh"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return count
+
+
 def stitch_lengths(spec):
     """Chain lengths from the scan stitch line of a place log, PATH or PATH*REPEAT."""
     path, _, repeat = spec.partition("*")
@@ -133,6 +218,7 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--chains", action="append", default=[])
+    parser.add_argument("--hold", nargs=3, metavar=("SDC", "MODULE", "PINS"))
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -144,6 +230,10 @@ def main():
     with open(os.path.join(args.work, "dut.svh"), "w") as handle:
         handle.write(instance)
     defines = [f'DUT="{args.top}"', f"LANES={counts.get('rx_clk', 0)}", f"CHAINS={counts.get('scan_in', 0)}"] + args.define
+
+    if args.hold:
+        count = hold_watch(f"{args.name} {args.top}", *args.hold, text, args.top, args.work)
+        defines += [f"HOLD_EXPECTED={count}"] + (["HOLD_WATCH"] if count else [])
 
     plusargs = list(args.plusarg)
     if args.chains:

@@ -66,6 +66,31 @@ module scan_shift_tb;
   int given;
   logic expected;
 
+  // HOLD-EXCEPTED FLOPS
+  // The shift SDC drops the hold check on these D pins because SE selects SI.
+  // Before every edge each one's D is forced to the opposite of its SI, so a
+  // flop that loaded D would show SI on QN after the edge.
+`ifndef HOLD_EXPECTED
+  `define HOLD_EXPECTED 0
+`endif
+`ifdef HOLD_WATCH
+  `include "hold_watch.svh"
+`else
+  localparam int HOLD_FLOPS = 1;
+  wire [0:0] hold_si = 1'bx, hold_d = 1'bx, hold_qn = 1'bx;
+  logic [0:0] hold_drive;
+  string hold_name [1];
+  task automatic hold_force;
+  endtask
+`endif
+  logic [HOLD_FLOPS-1:0] hold_si_edge, hold_d_edge;
+  int hold_edges [HOLD_FLOPS];
+  int hold_took_d [HOLD_FLOPS];
+  int hold_watched = 0;
+  int hold_failed = 0;
+  string hold_first = "";
+  string verdict;
+
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length_%0d=%%d", chain), given) || given < 1) begin
@@ -78,6 +103,10 @@ module scan_shift_tb;
       wrong[chain] = 0;
       unknown[chain] = 0;
     end
+    for (int flop = 0; flop < HOLD_FLOPS; flop++) begin
+      hold_edges[flop] = 0;
+      hold_took_d[flop] = 0;
+    end
     cycles = longest + EXTRA_CYCLES;
     if (cycles > MAX_CYCLES) begin
       $display("FAIL check-scan %s: chains of %0d flops are longer than the bench holds", `DUT, longest);
@@ -89,8 +118,24 @@ module scan_shift_tb;
         scan_in[chain] = $urandom;
         sent[chain][cycle] = scan_in[chain];
       end
-      #(SCAN_PERIOD / 2) scan_clk = 1;
+      hold_drive = ~hold_si;
+      hold_force();
+      #(SCAN_PERIOD / 2);
+      hold_si_edge = hold_si;
+      hold_d_edge = hold_d;
+      scan_clk = 1;
       #(SCAN_PERIOD * 0.4);
+
+      // An edge counts where SI was known and D its opposite.
+      if (scan_en === 1'b1 && test_mode === 1'b1) begin
+        for (int flop = 0; flop < HOLD_FLOPS; flop++) begin
+          if ((hold_si_edge[flop] === 1'b0 || hold_si_edge[flop] === 1'b1) && hold_d_edge[flop] === ~hold_si_edge[flop]) begin
+            hold_edges[flop]++;
+            if (hold_qn[flop] !== ~hold_si_edge[flop])
+              hold_took_d[flop]++;
+          end
+        end
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle + 1 >= length[chain]) begin
           expected = sent[chain][cycle + 1 - length[chain]] ^ length[chain][0];
@@ -110,11 +155,28 @@ module scan_shift_tb;
                  wrong[chain], cycles - length[chain] + 1, unknown[chain]);
       end
     end
-    if (broken == 0)
-      $display("PASS check-scan %s: %0d chains of %0d to %0d flops, %0d shift cycles each",
-               `DUT, CHAINS, shortest, longest, cycles);
-    else
-      $display("FAIL check-scan %s: %0d of %0d chains broken", `DUT, broken, CHAINS);
+    for (int flop = 0; flop < HOLD_FLOPS; flop++) begin
+      if (hold_edges[flop] > 0)
+        hold_watched++;
+      if (hold_took_d[flop] > 0) begin
+        hold_failed++;
+        if (hold_failed == 1)
+          hold_first = hold_name[flop];
+        $display("ERROR hold-excepted %s loaded D instead of SI at %0d of %0d shift edges", hold_name[flop],
+                 hold_took_d[flop], hold_edges[flop]);
+      end
+    end
+
+    if (broken == 0 && hold_failed == 0 && hold_watched > 0 && hold_watched == `HOLD_EXPECTED) begin
+      $display("PASS check-scan %s: %0d chains of %0d to %0d flops, %0d shift cycles each, %0d of %0d hold-excepted flops loaded SI against the opposite D",
+               `DUT, CHAINS, shortest, longest, cycles, hold_watched, `HOLD_EXPECTED);
+    end else begin
+      verdict = $sformatf("FAIL check-scan %s: %0d of %0d chains broken, %0d of %0d hold-excepted flops watched",
+                          `DUT, broken, CHAINS, hold_watched, `HOLD_EXPECTED);
+      if (hold_failed > 0)
+        verdict = {verdict, $sformatf(", %0d loaded D, first %s", hold_failed, hold_first)};
+      $display("%s", verdict);
+    end
     $finish;
   end
 
