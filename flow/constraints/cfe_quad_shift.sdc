@@ -49,6 +49,6 @@ set_output_delay {*}$outside -min 0 $outputs
 # CLOCK DOMAIN CROSSINGS
 
 # Every flop loads SI in this mode, so a D pin is never captured. The first synchronizer stages and forced_type_rx,
-# which take the crossings, sit on trees that the two domains' clock paths reach at different times on scan_clk, and
-# only their D pins lose the hold check. The scan shift simulation flushes every chain through them.
+# which take the crossings, sit on trees that the two domains' clock paths reach at different times, and only their
+# D pins lose the hold check. check-scan forces each such D opposite to SI at every shift edge and fails if D is taken.
 set_false_path -hold -to [get_pins -hierarchical {*_sync.stage_1*/D *.forced_type_rx*/D}]
