@@ -88,6 +88,7 @@ module scan_shift_tb;
   int hold_took_d [HOLD_FLOPS];
   int hold_watched = 0;
   int hold_failed = 0;
+  int hold_fewest = MAX_CYCLES;
   string hold_first = "";
   string verdict;
 
@@ -158,6 +159,7 @@ module scan_shift_tb;
     for (int flop = 0; flop < HOLD_FLOPS; flop++) begin
       if (hold_edges[flop] > 0)
         hold_watched++;
+      hold_fewest = hold_edges[flop] < hold_fewest ? hold_edges[flop] : hold_fewest;
       if (hold_took_d[flop] > 0) begin
         hold_failed++;
         if (hold_failed == 1)
@@ -168,8 +170,8 @@ module scan_shift_tb;
     end
 
     if (broken == 0 && hold_failed == 0 && hold_watched > 0 && hold_watched == `HOLD_EXPECTED) begin
-      $display("PASS check-scan %s: %0d chains of %0d to %0d flops, %0d shift cycles each, %0d of %0d hold-excepted flops loaded SI against the opposite D",
-               `DUT, CHAINS, shortest, longest, cycles, hold_watched, `HOLD_EXPECTED);
+      $display("PASS check-scan %s: %0d chains of %0d to %0d flops, %0d shift cycles each, %0d of %0d hold-excepted flops loaded SI against the opposite D at %0d or more edges each",
+               `DUT, CHAINS, shortest, longest, cycles, hold_watched, `HOLD_EXPECTED, hold_fewest);
     end else begin
       verdict = $sformatf("FAIL check-scan %s: %0d of %0d chains broken, %0d of %0d hold-excepted flops watched",
                           `DUT, broken, CHAINS, hold_watched, `HOLD_EXPECTED);
