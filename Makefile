@@ -131,18 +131,56 @@ signoff-top: top-final
 	signoff run signoff/sitka_cfe.toml
 
 # HAND-OFF VIEWS
+# Each level's views of its routed layout for the chip's integration. Run with
+# HANDOFF_FLOW= to take the flow's results as they stand, without its stamps.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_FLOW ?= 1
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+HANDOFF_LOGS = $(BUILD)/logs/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_THREADS ?= 4
 
 .PHONY: handoff $(addprefix handoff-,cfe_quad sitka_cfe)
 handoff: handoff-cfe_quad handoff-sitka_cfe
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --flow $(FLOW_BUILD) --signoff $(SIGNOFF_RUNS) \
+	  > $(HANDOFF)/MANIFEST
 
-handoff-cfe_quad: quad-final quad-views
-handoff-sitka_cfe: top-final top-views
+handoff-cfe_quad: handoff-liberty $(if $(HANDOFF_FLOW),quad-final quad-views)
+handoff-sitka_cfe: handoff-liberty $(if $(HANDOFF_FLOW),top-final top-views)
+
+# The kit's sequential libraries as sign-off reads them. With the kit's own
+# files, OpenSTA takes the condition on the clock gates' CLK to GCLK fall arc
+# for a constant once scan_en is held at 1, and leaves every register behind a
+# clock gate unclocked in shift mode. The condition is removed here.
+KIT_LIBERTY = /opt/orfs/flow/platforms/asap7/lib/NLDM
+HANDOFF_LIBERTY = $(HANDOFF)/liberty
+
+.PHONY: handoff-liberty
+handoff-liberty:
+	mkdir -p $(HANDOFF_LIBERTY)
+	for file in $(KIT_LIBERTY)/asap7sc7p5t_SEQ_{RVT,LVT,SLVT}_{SS,TT,FF}_nldm_220123.lib; do \
+	  awk -f scripts/clock_gate_liberty.awk $$file > $(HANDOFF_LIBERTY)/$$(basename $$file); \
+	done
+
+# The constraints are written plain for each mode and corner from a session that
+# reads the committed SDC as sign-off does, because the committed files lean on
+# the sign-off helper and on variables of the flow.
+# $(1) level
+handoff_sdc = for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+  view=$$(case $$corner in SS) echo slow;; TT) echo typ;; FF) echo fast;; esac); \
+  name=$(1)$$([ $$mode = func ] || echo _$$mode)_$$view; \
+  HANDOFF_SEQ_LIBERTY=$(abspath $(HANDOFF_LIBERTY)) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/$(1)/$$name.sdc \
+  HANDOFF_DB=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb \
+  HANDOFF_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef \
+  $(if $(filter sitka_cfe,$(1)),HANDOFF_QUAD_LIB=$(FLOW_BUILD)/cfe_quad/results/asap7/cfe_quad/base/cfe_quad_$$view.lib) \
+  taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_handoff_sdc.tcl \
+  > $(HANDOFF_LOGS)/$$name.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$$name.log; exit 1; }; \
+  done; done
 
 $(addprefix handoff-,cfe_quad sitka_cfe): handoff-%:
-	mkdir -p $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$* $(HANDOFF_LOGS)
 	HANDOFF_DB=$(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.odb HANDOFF_PINS=$(HANDOFF)/$*/$*.pins.csv \
-	  openroad -exit -no_init -threads 4 scripts/write_pin_order.tcl
+	  taskset -c $(FLOW_CPUS) openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/write_pin_order.tcl
 	cp $(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.gds $(HANDOFF)/$*/$*.gds
 	cp $(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.v $(HANDOFF)/$*/$*.v
 	cp $(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.spef $(HANDOFF)/$*/$*.spef
@@ -150,4 +188,5 @@ $(addprefix handoff-,cfe_quad sitka_cfe): handoff-%:
 	for corner in slow typ fast; do \
 	  cp $(FLOW_BUILD)/$*/results/asap7/$*/base/$*_$$corner.lib $(HANDOFF)/$*/$*_$$corner.lib; \
 	done
-	cp flow/constraints/$*.sdc flow/constraints/$*_shift.sdc $(HANDOFF)/$*/
+	rm -f $(HANDOFF)/$*/*.sdc
+	$(call handoff_sdc,$*)

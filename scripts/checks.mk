@@ -17,9 +17,10 @@ TOP_PLACE_DB = $(call check_results,sitka_cfe)/3_place.odb
 
 .PHONY: checks check-placed check-placed-top check-placed-selftest check-slvt $(addprefix check-slvt-,$(CHECK_LEVELS)) \
   check-four-state check-four-state-selftest check-scan $(addprefix check-scan-,$(CHECK_LEVELS)) check-scan-selftest \
-  check-views $(addprefix check-views-,$(CHECK_LEVELS)) check-views-selftest
+  check-views $(addprefix check-views-,$(CHECK_LEVELS)) check-views-selftest \
+  check-handoff-sdc $(addprefix check-handoff-sdc-,$(CHECK_LEVELS)) check-handoff-sdc-selftest
 checks: check-placed check-placed-selftest check-slvt check-four-state check-four-state-selftest \
-  check-scan check-scan-selftest check-views check-views-selftest
+  check-scan check-scan-selftest check-views check-views-selftest check-handoff-sdc check-handoff-sdc-selftest
 
 # FLOORPLAN AND SCAN TARGETS
 # The routing layers and chain clocks are read as the ORFS makefile sets them.
@@ -163,3 +164,43 @@ check-views-selftest: quad-views
 	grep -q '^FAIL .* does not fall from SS to TT to FF' $(SELFTEST)/views.log
 	grep -q '^FAIL check-views cfe_quad' $(SELFTEST)/views.log
 	@echo "PASS check-views-selftest: the fast view with slow delays and a slow library fails"
+
+# HAND-OFF CONSTRAINTS
+# Each hand-off SDC is read in a plain sta session with the level's hand-off
+# netlist, SPEF and views and the kit's libraries (its sequential ones as
+# sign-off reads them), at SS and FF in both modes. It must load without a
+# warning, keep sign-off's reference registers and the constraints that
+# sign-off's timer held, and give sign-off's worst setup and hold slack within
+# 1 ps. Both sessions time the same netlist, parasitics and libraries, so only
+# rounding should remain, while a reference register one place off in the tree
+# moves a port slack by several ps.
+HANDOFF_TOLERANCE_PS = 1
+
+# $(1) level, $(2) work folder, $(3) extra options, $(4) log
+check_handoff_sdc = $(PYTHON) scripts/check_handoff_sdc.py --design $(1) --handoff $(HANDOFF)/$(1) \
+  --signoff $(SIGNOFF_RUNS)/$(1) --seq-liberty $(abspath $(HANDOFF_LIBERTY)) $(if $(filter sitka_cfe,$(1)),--quad-views $(HANDOFF)/cfe_quad) \
+  --work $(2) --cpus $(FLOW_CPUS) --threads $(HANDOFF_THREADS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) $(3) \
+  > $(4) 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(4); exit $$status
+
+check-handoff-sdc: $(addprefix check-handoff-sdc-,$(CHECK_LEVELS))
+
+check-handoff-sdc-cfe_quad: handoff-cfe_quad
+check-handoff-sdc-sitka_cfe: handoff-cfe_quad handoff-sitka_cfe
+
+$(addprefix check-handoff-sdc-,$(CHECK_LEVELS)): check-handoff-sdc-%:
+	mkdir -p $(CHECKS_BUILD)/handoff
+	$(call check_handoff_sdc,$*,$(CHECKS_BUILD)/handoff/$*,,$(CHECKS_BUILD)/handoff/$*.log)
+	grep -q '^PASS check-handoff-sdc $*' $(CHECKS_BUILD)/handoff/$*.log
+
+# A copy of the quad's func SDC at SS with core_clk at 900 ps must fail on setup.
+check-handoff-sdc-selftest: handoff-cfe_quad
+	rm -rf $(SELFTEST)/handoff && mkdir -p $(SELFTEST)/handoff
+	sed 's/^create_clock -name core_clk -period 1000 /create_clock -name core_clk -period 900 /' \
+	  $(HANDOFF)/cfe_quad/cfe_quad_slow.sdc > $(SELFTEST)/handoff/cfe_quad_slow.sdc
+	! cmp -s $(HANDOFF)/cfe_quad/cfe_quad_slow.sdc $(SELFTEST)/handoff/cfe_quad_slow.sdc
+	! ( $(call check_handoff_sdc,cfe_quad,$(SELFTEST)/handoff/work,--modes func --corners SS \
+	  --sdc func:SS=$(SELFTEST)/handoff/cfe_quad_slow.sdc,$(SELFTEST)/handoff.log) )
+	grep -q '^FAIL func SS (cfe_quad_slow.sdc): setup WNS' $(SELFTEST)/handoff.log
+	grep -q '^FAIL check-handoff-sdc cfe_quad' $(SELFTEST)/handoff.log
+	@echo "PASS check-handoff-sdc-selftest: the quad's SDC with a 900 ps core_clk fails on setup"
+
