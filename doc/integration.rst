@@ -31,12 +31,49 @@ GDS                 ``LEVEL.gds``, streamed with the platform's layer map
 LEF                 ``LEVEL.lef``, the abstract with pins and blockages
 Liberty             ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
 netlist             ``LEVEL.v``, the final netlist with scan
-SPEF                ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-SDC                 ``LEVEL.sdc`` (func) and ``LEVEL_shift.sdc``
+SPEF                ``LEVEL.spef``, one extraction for every corner
+SDC                 ``LEVEL_CORNER.sdc`` (func) and ``LEVEL_shift_CORNER.sdc``
+                    for ``slow``, ``typ`` and ``fast``
+kit libraries       ``liberty/``, the kit's sequential libraries as
+                    sign-off reads them
+manifest            ``MANIFEST``: SHA-256, size, source, layout, sign-off
+                    verdict and commit of every file
 pin order           ``LEVEL.pins.csv``: port, edge, layer, x, y in um
 timing report       ``timing.md``: each Gray bus's spread and delay, and
                     each clock's insertion delay and skew, flat
 ==================  ===================================================
+
+Constraints
+===========
+
+The hand-off SDCs hold the constraints that sign-off times, written plain
+from a session that reads the routed layout as sign-off does. They need
+neither the sign-off installation nor any variable of our flow, and they
+load in a plain OpenSTA session with the level's netlist and SPEF, the
+kit's libraries of one corner and, at the top, the quad's view and the
+register file's view of that corner. Times are in ps and loads in fF.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers. Each file names the register nearest that mean as the
+``-reference_pin`` of its port delays, and a comment gives the mean and that
+register's own arrival in ps. The register differs between corners, so
+there is one file for each mode and corner. A tool that cannot take a
+reference pin can add the register's arrival from the comment to each delay
+instead. The comment gives the midpoint of the early and late arrival, so
+such a port delay is off by up to half the derate spread (about 5% of the
+arrival, 11 ps at SS in the quad).
+
+Sign-off reads the kit's sequential libraries with the condition removed
+from the clock gates' ``CLK`` to ``GCLK`` fall arc. With the kit's own
+files, OpenSTA disables that arc once ``scan_en`` is held at 1, and every
+register behind a clock gate is then unclocked in shift mode. The
+libraries in ``liberty/`` replace the kit's files of the same name. We
+check every hand-off SDC in such a session against sign-off's run of the
+same layout, at SS and FF in both modes: the worst setup and hold slack
+must agree within 1 ps.
+
+``MANIFEST`` notes that the top's GDS holds ``fakeregfile_128x64`` as an
+empty cell, because the kit has no layout for the macro.
 
 Outline and pins
 ================

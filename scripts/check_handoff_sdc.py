@@ -123,7 +123,8 @@ def main():
                     problems.append(f"{len(changed)} lines of the constraints as read differ from sign-off's "
                                     f"effective.sdc, first: {changed[0][:160]}")
                 else:
-                    print(f"{args.design} {mode} {corner} constraints as read: equal to sign-off's effective.sdc")
+                    print(f"{args.design} {mode} {corner} constraints as read: equal to sign-off's effective.sdc, "
+                          f"{'read with ' + str(len(problems)) + ' warnings or errors' if problems else 'read without a warning'}")
             else:
                 problems.append(f"cannot compare the constraints as read: {held if not held.is_file() else theirs} is missing")
 

@@ -225,7 +225,7 @@ foreach call [::handoff::merged $::handoff::calls] {
         if {$pin ni $noted} {
             lassign [dict get $references $pin] clock mean own
             puts $output [format "# At %s, %s reaches its registers %.1f ps after the port on average, and %.1f ps at\
-                the\n# reference pin below, the register nearest that mean." $corner $clock $mean $own]
+                the\n# reference pin below, the register that at_mean_arrival picks as nearest that mean." $corner $clock $mean $own]
             lappend noted $pin
         }
     }
@@ -234,7 +234,7 @@ foreach call [::handoff::merged $::handoff::calls] {
     foreach word $words {
         set text [::handoff::render $word]
         set first [lindex [split $text \n] 0]
-        if {[string length [lindex [split $current \n] end]] + [string length $first] > 110} {
+        if {[string index $text 0] eq "\[" && [string length [lindex [split $current \n] end]] + [string length $first] > 110} {
             append current " \\\n    "
         } else {
             append current " "
