@@ -316,7 +316,7 @@ LANE_STATUS fields:
 ===========  ==================================================================
 bits         content
 ===========  ==================================================================
-``[0]``      core side in reset (handshake DOWN)
+``[0]``      core side in reset (handshake DOWN), or a cause waiting in WAIT
 ``[1]``      sync, as last carried over by the status transfer
 ``[4:2]``    client type in use, ``force_type`` if 1 to 6, else the
              classifier's
@@ -497,7 +497,11 @@ The outcome wherever two requests can meet on one register or resource.
      - The lane's core side is DOWN within two cycles of the access cycle,
        and a LANE_STATUS read sent after the write's response shows ``[0]``
        = 1. Blocks already taken by the arbiter
-       are still delivered.
+       are still delivered. If the lane left DOWN less than 4 rx cycles and
+       5 core cycles before, the core side is in WAIT (the specification,
+       Lane reset handshake) and enters DOWN when WAIT ends, at most 4 rx
+       cycles and 5 core cycles after it left DOWN. LANE_STATUS ``[0]``
+       reads 1 from the access cycle on in that case too.
    * - Write of LANE_CTRL.lane_reset = 0
      - If ``rx_clk`` runs, LANE_STATUS ``[0]`` returns to 0 within 10 core
        cycles and 10 rx cycles. The lane then identifies its client again,

@@ -717,14 +717,27 @@ rx RUN                DOWN on the rx reset or ``core_down_sync`` = 1
 rx DOWN      1        HOLD when there is no rx reset and ``core_down_sync`` = 1
 rx HOLD      0        RUN when ``core_down_sync`` = 0, DOWN on the rx reset
 core RUN              DOWN on a core cause or ``rx_down_sync`` = 1
-core DOWN    1        RUN when there is no core cause, ``seen`` = 1 and
+core DOWN    1        WAIT when there is no core cause, ``seen`` = 1 and
                       ``rx_down_sync`` = 0
+core WAIT    0        RUN when ``rx_reset_sync`` = 0, DOWN on
+                      ``rx_down_sync`` = 1
 ===========  ======  ===========================================================
 
 The core causes are the core reset, LANE_CTRL.lane_reset and
 ``clock_stopped`` while a rate was valid. ``seen`` records
-``rx_down_sync`` = 1 while the core side is DOWN. The rx side is in reset in
-DOWN and HOLD, the core side in DOWN.
+``rx_down_sync`` = 1 while the core side is DOWN. ``rx_reset_sync`` is the
+rx side's reset (DOWN or HOLD) through ``cfe_sync``. The rx side is in reset
+in DOWN and HOLD, the core side in DOWN.
+
+WAIT makes the handshake complete in both directions. HOLD answers a DOWN
+only once, so the core side must not enter DOWN again until the rx side has
+seen the release and left HOLD. Without WAIT, a LANE_CTRL.lane_reset write
+that lands in the cycle after a release raised ``core_down`` again before
+any ``rx_clk`` edge sampled it low, and the lane stayed down until its next
+rx reset (``test=resets``, configuration sweep). A cause that arrives in WAIT
+is kept and taken as soon as WAIT ends, so a one-cycle cause is never lost.
+The core side is out of reset in WAIT, and only its core reset clears its
+registers there.
 
 * A reset on either side takes both sides down, and the rx side stays
   cleared until the core side has released.
@@ -738,7 +751,9 @@ DOWN and HOLD, the core side in DOWN.
   last for the handshake, and a one-cycle LANE_CTRL.lane_reset is a full lane
   reset.
 * A core reset alone with a stopped ``rx_clk`` leaves the core side in DOWN,
-  which is the wanted result.
+  which is the wanted result. If ``rx_clk`` stops between a release and the
+  rx side's answer, the core side stays in WAIT with the rx side held in
+  HOLD, and a cause waits until the clock runs again.
 
 Minimum reset lengths
 ---------------------

@@ -112,12 +112,16 @@ module cfe_lane #(
 
   // core side
   logic rx_down_core;
+  logic rx_reset_core;
   logic core_down;            // DOWN
   logic core_seen;            // rx_down seen high during this DOWN
+  logic core_wait;            // released, rx side not yet seen in RUN
+  logic core_pending;         // cause raised during core_wait, kept until DOWN
   logic core_clear;           // core side clears pointers and toggles
   logic core_cause;
   logic core_down_next;
   logic core_seen_next;
+  logic core_wait_next;
 
   logic        lane_reset;
   logic [2:0]  force_type;
@@ -350,17 +354,31 @@ module cfe_lane #(
     .q   (rx_down_core)
   );
 
+  cfe_sync u_rx_reset_sync (
+    .clk (core_clk),
+    .d   (rx_reset),
+    .q   (rx_reset_core)
+  );
+
   assign core_cause = core_rst | lane_reset | (clock_stopped & rate_valid);
 
-  assign core_down_next = core_cause | rx_down_core | (core_down & !core_seen);
+  // A release must reach the rx side before DOWN is entered again. A cause in the cycle
+  // after a release would otherwise raise core_down before HOLD has seen it fall, and
+  // HOLD never answers a second time, so the lane would stay down. Causes in that window
+  // are kept in core_pending until the rx side is seen in RUN. An rx_down, which starts a
+  // new handshake, ends the wait too, and so settles both registers at power-up.
+  assign core_wait_next = (core_down & !core_down_next) | (core_wait & rx_reset_core & !rx_down_core);
+  assign core_down_next = ((core_cause | core_pending) & !core_wait) | rx_down_core | (core_down & !core_seen);
   assign core_seen_next = core_down_next & ((core_down & core_seen) | rx_down_core);
 
   // seen is kept through core_rst. Clearing it would strand an rx side that already
   // answered and waits in HOLD.
   always_ff @(posedge core_clk) begin
-    core_down  <= core_down_next;
-    core_seen  <= core_seen_next;
-    core_clear <= core_rst | (core_down_next & core_seen_next);
+    core_down    <= core_down_next;
+    core_seen    <= core_seen_next;
+    core_wait    <= core_wait_next;
+    core_pending <= (core_pending | core_cause) & !core_down_next;
+    core_clear   <= core_rst | (core_down_next & core_seen_next);
   end
 
   // STATUS RECEIVER
@@ -483,7 +501,7 @@ module cfe_lane #(
     if (reg_addr == ADDR_LANE_CTRL) begin
       read_value = {28'd0, force_type, lane_reset};
     end else if (reg_addr == ADDR_LANE_STATUS) begin
-      read_value = {15'd0, rd_fill, protocol_core, clock_stopped, rd_running, type_forced, client_type_used, sync_core, core_down};
+      read_value = {15'd0, rd_fill, protocol_core, clock_stopped, rd_running, type_forced, client_type_used, sync_core, core_down | core_pending};
     end else if (reg_addr == ADDR_RATE_COUNT) begin
       read_value = {19'd0, rate_valid, rate_count};
     end else if (reg_addr >= ADDR_FIRST_COUNT && reg_addr <= ADDR_LAST_COUNT) begin

@@ -77,7 +77,7 @@ reason = "each lane reset is asynchronous at the pin and is taken by a cfe_reset
 scheme = "synchroniser"
 from = ["*u_buffer.write_gray[*", "*u_buffer.image_gray[*", "*u_buffer.rd_running", "*u_buffer.write_in_reset",
         "*u_classify.rx_words_gray[*", "*u_classify.rx_words[11]",
-        "*u_lane.rx_down$*", "*u_lane.core_down$*", "*u_lane.status_req$*", "*u_lane.status_ack$*",
+        "*u_lane.rx_down$*", "*u_lane.rx_reset$*", "*u_lane.core_down$*", "*u_lane.status_req$*", "*u_lane.status_ack$*",
         "*u_lane.config_req$*", "*u_lane.config_ack$*"]
 stages = 3
 reason = "Gray pointers (EB write pointer, read-pointer image, rate-meter count), the reset handshake levels and the handshake toggles, each through a three-stage cfe_sync. The EB's running flag and write-side reset flag cross the same way. A Gray count's top bit equals its binary top bit, so synthesis may keep the rate meter's binary register for it (rx_words[11])."

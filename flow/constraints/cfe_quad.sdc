@@ -95,7 +95,7 @@ foreach clock [get_clocks rx_clk_*] {
     set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to $clock
     # No hold relation between asynchronous clocks
     set_false_path -hold -from [get_clocks core_clk] -to $clock
-    # rx to core: rx_down, the status toggle, the write pointer and the rate count end on cfe_sync first stages.
+    # rx to core: rx_down, rx_reset, the status toggle, the write pointer and the rate count end on cfe_sync first stages.
     # Status words and EB entries are read only after their toggle or pointer has crossed.
     set_max_delay 700 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
     # No hold relation between asynchronous clocks
