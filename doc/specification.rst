@@ -561,6 +561,26 @@ The client type in use (LANE_STATUS, and ``rd_client_type`` of the EB) is
 ``client_type``. The core-side copies of protocol and sync are cleared while
 the core side is down and are refreshed by the first transfer after it.
 
+A configuration transfer starts in every cycle in which the core side is up
+and the previous one has been acknowledged, so ``force_type`` is sent again
+every few rx cycles. Across a lane reset:
+
+* No transfer starts while the core side is in DOWN. The core side clears its
+  request toggle from the cycle after it has seen ``rx_down``, and the rx side
+  clears its acknowledge and its copy of ``force_type`` while it sees
+  ``core_down``. A transfer in flight at the reset is dropped.
+* The first transfer after the reset starts in the cycle after the core side
+  leaves DOWN and carries ``force_type`` as LANE_CTRL holds it in that cycle.
+  That includes a write whose access cycle fell while the lane was down. A
+  write after that cycle is carried by the next transfer.
+* Until the first transfer arrives, the rate adapter follows the detected
+  protocol, which is 0 after the reset. The transfer arrives within one rx
+  cycle of the rx side leaving reset, and the next one within four rx and five
+  core cycles after that. The aligner needs three comma words for SYNC and the
+  adapter four words of lookahead, so every word written to the EB after a
+  reset is tagged under a type carried by a transfer that started after the
+  release.
+
 Quad units
 ==========
 
@@ -702,7 +722,8 @@ What each reset does alone:
 
 No port accepts a transfer while the logic behind it is in reset. The quads'
 ``blk_valid`` and ``csr_ack`` are 0 while the quad core is in reset, and a
-lane hands no block while its core side is down.
+lane hands no block after the first cycle of DOWN on its core side (see
+Blocks in flight at a lane reset).
 
 Lane reset handshake
 --------------------
@@ -739,6 +760,56 @@ DOWN and HOLD, the core side in DOWN.
   reset.
 * A core reset alone with a stopped ``rx_clk`` leaves the core side in DOWN,
   which is the wanted result.
+
+Blocks in flight at a lane reset
+--------------------------------
+
+An rx reset reaches the block assembler in a fixed number of edges, counted
+from the fall of ``rx_rst_n_n``:
+
+#. ``cfe_reset_sync`` asserts the lane's rx reset at once.
+#. The next rising edge of the lane's ``rx_clk`` puts the rx side in DOWN
+   (``rx_down`` = 1).
+#. ``cfe_sync`` carries ``rx_down`` to the core side in three ``core_clk``
+   edges, and the fourth edge puts the core side in DOWN.
+#. The fifth edge clears the block assembler. The arbiter can still take a
+   finished block on that edge, but on no later one.
+
+The blocks of the lane that can leave egress after ``rx_rst_n_n`` falls are
+therefore exactly those that the quad arbiter has taken up to and including
+the fifth ``core_clk`` edge after the first ``rx_clk`` edge. They are in the
+arbiter's output register, the top's pipeline stage (quads 0 and 1), the
+buffer's input register, the quad buffer or the egress. A lane reset flushes
+none of these, so every one of them leaves, in order and ahead of the first
+block formed after the release, unless the buffer was full and dropped it
+(DROP_COUNT_n). The partial block, and a finished block that the arbiter has
+not taken by the fifth edge, are lost.
+
+How many that is depends on the egress:
+
+* With ``eg_ready`` at 1 and the buffers at their steady level, a taken block
+  leaves within 26 cycles: 1 to 2 to reach the buffer's input register, 1 to
+  be written and counted, up to 15 waiting for its slot, 4 for the request
+  and the read, and 3 through the egress. A lane finishes at most one block
+  per 18 cycles, and the fifth edge comes at most one ``rx_clk`` period and
+  five cycles after ``rx_rst_n_n`` falls (under 8 ns at 8GFC, even 20% slow).
+  The block taken two before the last one has therefore left before the
+  reset starts, and at most two blocks of the lane leave after it.
+* While ``eg_ready`` is 0 the blocks wait in the egress (8 blocks, its
+  credits) and in the quad buffer (up to 32 per client), and they all leave
+  once ``eg_ready`` returns to 1. Under a stall longer than the reset they
+  are the egress's 8 blocks and the client's BUF_LEVEL_n, read after the
+  fifth edge plus three cycles, when the last block taken has reached the
+  buffer.
+* Otherwise the bound is the storage behind the assembler, 41 blocks (one
+  in the arbiter and pipeline, 32 in the buffer, 8 in the egress).
+
+LANE_CTRL.lane_reset acts in the same way, with the core side in DOWN within
+two cycles of the access cycle and the assembler cleared one cycle later. A
+lane whose ``rx_clk`` stops still reads out its EB, up to 29 words with 7 more
+in the assembler, before the underflow stops it, so 4 more blocks can follow.
+A core reset empties the buffers and the egress, and no block from before it
+leaves.
 
 Minimum reset lengths
 ---------------------

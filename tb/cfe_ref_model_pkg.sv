@@ -67,7 +67,8 @@ package cfe_ref_model_pkg;
     int garbage_left = 0;
     int seed_from = 0;
     int early_from = 0;         // first run of a block already on its way at a reset
-    real early_until = 0.0;
+    bit early_open = 0;
+    int last_break = -1;        // run index of the latest reset break
     real now = 0.0;
 
     char_t stale [$];           // sent before the last reset, to name stale data
@@ -123,23 +124,62 @@ package cfe_ref_model_pkg;
     // A reset break stops storing units until the lane is released. The unit
     // in transmission at the release is kept, because its tail can be the
     // first thing the lane writes. A lane that has delivered nothing yet may
-    // still hand on blocks written before a reset, up to drain_until, so the
-    // search for its first block starts before the break until then.
-    function void mark_break(bit slip, real drain_until = 0.0);
+    // still hand on blocks written before a reset, so the search for its
+    // first block starts before the break until the bench calls close_early.
+    function void mark_break(bit slip);
       if (!slip)
         keep_stale();
       if (!locked && hyps.size() == 0) begin
         early_from = seed_from;
-        early_until = drain_until;
+        early_open = !slip;
         seed_from = base + runs.size();
       end
       close_last();
       runs.push_back('{pattern: '0, length: 0, kind: RUN_BREAK, slip: slip, count: 0,
                        fixed_count: 0, repeat_count: 0, closed: 1});
       if (!slip) begin
+        last_break = base + runs.size() - 1;
         in_break = 1;
         held_valid = 0;
       end
+    endfunction
+
+    function void close_early();
+      early_open = 0;
+    endfunction
+
+    // The last block delivered continued the stream after the latest reset
+    // break, rather than the stream from before it.
+    function bit after_last_break();
+      return hyps.size() > 0 && lowest_run() > last_break;
+    endfunction
+
+    // A block of fill alone can continue a repeatable run from before the
+    // break as well as the stream after it. This tries the second reading
+    // and leaves the matching state as it was.
+    function bit fits_after_break(logic [143:0] data);
+      char_t chars[16];
+      hyp_t saved[$] = hyps;
+      bit saved_locked = locked;
+      bit saved_early = early_open;
+      int saved_matched = matched;
+      int saved_garbage = garbage_left;
+      int saved_seed = seed_from;
+      bit fits;
+      foreach (chars[i])
+        chars[i] = data[9 * i +: 9];
+      hyps.delete();
+      early_open = 0;
+      garbage_left = 0;
+      seed_from = last_break + 1;
+      fits = run_block(chars, 0) == 16;
+      hyps = saved;
+      locked = saved_locked;
+      early_open = saved_early;
+      matched = saved_matched;
+      garbage_left = saved_garbage;
+      seed_from = saved_seed;
+      return fits;
     endfunction
 
     function void keep_stale();
@@ -277,7 +317,7 @@ package cfe_ref_model_pkg;
     endfunction
 
     function void seed(char_t c);
-      int first = ((now < early_until) ? early_from : seed_from) - base;
+      int first = (early_open ? early_from : seed_from) - base;
       if (first < 0)
         first = 0;
       for (int index = first; index < runs.size(); index++) begin

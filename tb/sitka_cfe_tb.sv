@@ -43,8 +43,16 @@ module sitka_cfe_tb;
   localparam int CAUSE_CORE_RESET = 4;
   localparam int CAUSE_CLOCK = 8;
 
-  // Blocks queued before a lane went down may still leave the buffers
-  localparam real DRAIN_NS = 2000.0;
+  // Blocks of a lane that may leave egress after it goes down (the
+  // specification, Resets). With eg_ready at 1 for SETTLE_NS every queue is
+  // short and at most two are past the assembler. Otherwise the bound is all
+  // the storage behind it: the arbiter and pipeline (1), the quad buffer (32)
+  // and the egress (8). A stopped rx_clk leaves the buffer to be read out,
+  // which holds up to 29 words with 7 more in the assembler, so 4 blocks.
+  localparam int DRAIN_SETTLED = 2;
+  localparam int DRAIN_STORED = 41;
+  localparam int DRAIN_CLOCK_EXTRA = 4;
+  localparam real SETTLE_NS = 5000.0;
 
   // DUT PORTS
   logic         core_clk = 0;
@@ -95,7 +103,14 @@ module sitka_cfe_tb;
   event         reset_request [16];
   real          excursion_end [16] = '{default: 0.0};
   real          excursion_shift [16] = '{default: 0.0};
-  real          down_since [16] = '{default: 0.0};
+  real          ready_since = 0.0;
+  bit           drain_open [16] = '{default: 1'b0};
+  bit           drain_pending [16] = '{default: 1'b0};   // lane reset written, lane not yet known down
+  int           drain_allowed [16] = '{default: 0};
+  int           drain_seen [16] = '{default: 0};
+  int           drain_most [16] = '{default: 0};
+  real          drain_start [16] = '{default: 0.0};
+  real          resume_time [16] = '{default: 0.0};
   longint       cycle = 0;
   bit           monitors_on = 0;
   bit           reset_fell = 0;
@@ -392,6 +407,8 @@ module sitka_cfe_tb;
     if (eg_valid && eg_ready)
       egress_transfer();
 
+    if (!eg_ready)
+      ready_since = now();
     ready_run = eg_ready ? ready_run + 1 : 0;
     if (ready_run < 64)
       phase_valid = 0;
@@ -425,12 +442,12 @@ module sitka_cfe_tb;
     last_transfer_valid = 1;
     last_client = client;
 
-    // lanes held down
-    if (lane_causes[client] != 0 && now() - down_since[client] > DRAIN_NS)
-      fail($sformatf("block for client %0d, whose lane has been down since %0.3f ns", client, down_since[client]));
-
-    if (!stream_paused[client])
+    if (!stream_paused[client]) begin
+      int failures = scoreboard[client].failures;
       scoreboard[client].deliver(eg_data, now());
+      if (drain_open[client] && scoreboard[client].failures == failures)
+        count_drain(client);
+    end
     for (int i = 0; i < 8; i++)
       if (eg_data[18 * i +: 9] != K28_5 && eg_data[18 * i + 9 +: 9] == K28_5)
         swapped_words[client]++;
@@ -444,6 +461,37 @@ module sitka_cfe_tb;
       last_time[client] = now();
       last_count[client] = delivered[client];
     end
+  endfunction
+
+  // BLOCKS AFTER A RESET
+  // Blocks that continue the stream from before the latest reset are
+  // counted until the first block sent after the release arrives. No block
+  // from after the release can leave within 20 rx cycles of it (an aligner
+  // lock, half the buffer and one block), so a block of fill that fits both
+  // streams is counted before that and left out after it.
+  function automatic void count_drain(int client);
+    if (scoreboard[client].after_last_break()) begin
+      drain_open[client] = 0;
+      scoreboard[client].close_early();
+      return;
+    end
+    if (lane_causes[client] == 0 && now() > resume_time[client] + 20.0 * rx_period[client]
+        && scoreboard[client].fits_after_break(eg_data))
+      return;
+    drain_seen[client]++;
+    if (drain_seen[client] > drain_most[client])
+      drain_most[client] = drain_seen[client];
+    if (drain_seen[client] > drain_allowed[client])
+      fail($sformatf("client %0d: block %0d from before the reset at %0.3f ns left egress after it, at most %0d may",
+                     client, drain_seen[client], drain_start[client], drain_allowed[client]));
+  endfunction
+
+  function automatic void open_drain(int lane, int extra = 0);
+    drain_open[lane] = 1;
+    drain_pending[lane] = 0;
+    drain_seen[lane] = 0;
+    drain_start[lane] = now();
+    drain_allowed[lane] = ((now() - ready_since >= SETTLE_NS) ? DRAIN_SETTLED : DRAIN_STORED) + extra;
   endfunction
 
   // CONFIGURATION MONITOR
@@ -606,17 +654,30 @@ module sitka_cfe_tb;
     else
       lane_causes[lane] &= ~cause;
     if (previous == 0 && lane_causes[lane] != 0) begin
-      scoreboard[lane].mark_break(0, now() + DRAIN_NS);
-      down_since[lane] = now();
+      scoreboard[lane].mark_break(0);
+      drain_open[lane] = 0;
+      drain_pending[lane] = 0;
+      case (cause)
+        CAUSE_RX_RESET: open_drain(lane);
+        CAUSE_CLOCK: open_drain(lane, DRAIN_CLOCK_EXTRA);
+        CAUSE_LANE_RESET: drain_pending[lane] = 1;
+        default: ;
+      endcase
     end
-    if (previous != 0 && lane_causes[lane] == 0)
+    if (previous != 0 && lane_causes[lane] == 0) begin
       scoreboard[lane].mark_resume();
+      resume_time[lane] = now();
+    end
   endfunction
 
+  // A lane reset by register is DOWN before the write's response, so the
+  // count starts there.
   task automatic write_lane_ctrl(int lane, bit hold);
     if (hold)
       set_cause(lane, CAUSE_LANE_RESET, 1);
     cfg_write(lane_address(lane, LANE_CTRL), 32'((lane_force[lane] << 1) | int'(hold)));
+    if (hold && drain_pending[lane])
+      open_drain(lane);
     if (!hold)
       set_cause(lane, CAUSE_LANE_RESET, 0);
   endtask
@@ -650,13 +711,21 @@ module sitka_cfe_tb;
       #10;
   endtask
 
+  // The core reset empties every buffer, so no block from before it may
+  // leave afterwards.
   function automatic void assert_core_reset();
     core_rst_n = 0;
     cfg_blocked = 1;
     request_queue.delete();
     response_queue.delete();
-    for (int lane = 0; lane < 16; lane++)
+    for (int lane = 0; lane < 16; lane++) begin
       set_cause(lane, CAUSE_CORE_RESET, 1);
+      if (!drain_open[lane])
+        open_drain(lane);
+      drain_allowed[lane] = drain_seen[lane];
+      drain_pending[lane] = 0;
+    end
+    ready_since = now() - SETTLE_NS;
   endfunction
 
   // The first request word is on the link in the first cycle after the
@@ -914,6 +983,13 @@ module sitka_cfe_tb;
           fail($sformatf("client %0d is not delivering a matching stream at the end (%0d blocks)",
                          lane, scoreboard[lane].blocks));
       end
+    begin
+      int most = 0;
+      for (int lane = 0; lane < 16; lane++)
+        if (drain_most[lane] > most)
+          most = drain_most[lane];
+      $display("bench: at most %0d blocks of a client from before its reset left egress after it", most);
+    end
     $display("bench: %0d blocks delivered, %0d check failures", delivered_total, fail_count);
     if (fail_count == 0)
       $display("BENCH PASS");
@@ -1665,6 +1741,124 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++)
       expect_no_errors(lane, "after the resets");
     stop_every_clock();
+
+    // lane 0 alone from here on, 8GFC on fill
+    for (int lane = 1; lane < 16; lane++) begin
+      write_lane_ctrl(lane, 1);
+      rx_running[lane] = 0;
+      set_cause(lane, CAUSE_CLOCK, 1);
+    end
+    generator[0].set_mode(GEN_FC_MIN_GAP);
+    drain_sweep();
+    generator[0].set_mode(GEN_FC_FILL);
+    config_sweep(0.0, 0, 0);
+    config_sweep(200000.0, 0, 1);
+    config_sweep(0.0, 1, 1);
+    config_sweep(200000.0, 1, 0);
+  endtask
+
+  // BLOCKS LEFT AFTER AN RX RESET
+  // Frames with the shortest gap leave no block of fill alone, so every
+  // block tells which side of the reset it came from. With eg_ready at 1 the count is checked against the settled bound. Behind
+  // eg_ready at 0 the egress holds 8 blocks of lane 0 and its buffer holds
+  // BUF_LEVEL_0, read after the last block the arbiter can take has reached
+  // the buffer. Exactly those must leave before the first block sent after
+  // the release.
+  task automatic drain_sweep();
+    logic [31:0] level;
+    int expected;
+    real start;
+    for (int step = 0; step < 8; step++) begin
+      #(2.35 * step + 5.0);
+      rx_reset(0);
+      #400;
+    end
+
+    eg_ready_percent = 0;
+    #300;
+    rx_reset_after(0, 0.0);
+    #12;
+    cfg_read(REG_LEVEL, level);
+    expected = 8 + int'(level[5:0]);
+    drain_allowed[0] = expected;
+    while (reset_pending[0] != 0)
+      #10;
+    #300;
+    eg_ready_percent = 100;
+    start = now();
+    while (drain_open[0] && now() - start < 3000.0)
+      #20;
+    $display("bench: client 0 reset behind eg_ready 0 with %0d blocks buffered, %0d from before it left afterwards",
+             level[5:0], drain_seen[0]);
+    if (drain_open[0] || drain_seen[0] != expected)
+      fail($sformatf("client 0: %0d blocks from before the reset left egress after it, expected %0d (8 in the egress, %0d buffered)%s",
+                     drain_seen[0], expected, level[5:0], drain_open[0] ? ", and no block from after it came" : ""));
+    #200;
+  endtask
+
+  // CONFIGURATION ACROSS AN RX RESET
+  // Each trial writes LANE_CTRL of lane 0 once, at an offset from the fall
+  // of its rx_rst_n that grows by 1 ns from trial to trial, so that over a
+  // pass the access cycle takes every core cycle from before the reset to
+  // after the lane is up again. With hold the write also sets lane_reset,
+  // which a second write clears after the rx reset. The type alternates
+  // between 7 (automatic) and 8GFC. On 8GFC 20% fast, the buffer overflows
+  // within 200 ns of running unless the rx side deletes FC fill, so an rx
+  // side left without the forced type shows in OVF_COUNT and the scoreboard.
+  task automatic config_sweep(real ppm, bit hold, bit parity);
+    logic [31:0] status;
+    logic [31:0] count;
+    string note = "";
+    if (hold)
+      note = " with lane_reset";
+    set_ppm(0, ppm);
+    clear_counters(0);
+    for (int offset = -30; offset <= 42; offset++) begin
+      int value = ((offset + int'(parity)) % 2 == 0) ? FC8G : 7;
+      fork
+        begin
+          if (offset > 0)
+            #(offset);
+          if (hold)
+            set_cause(0, CAUSE_LANE_RESET, 1);
+          cfg_write(lane_address(0, LANE_CTRL), 32'((value << 1) | int'(hold)));
+          if (drain_pending[0])
+            open_drain(0);
+        end
+        begin
+          if (offset < 0)
+            #(-offset);
+          rx_reset(0);
+        end
+      join
+      lane_force[0] = value;
+      if (hold)
+        write_lane_ctrl(0, 0);
+      if (value == 7)
+        lane_force[0] = 0;
+      if (value == FC8G) begin
+        #((ppm != 0.0) ? 300 : 100);
+        read_lane(0, LANE_STATUS, status);
+        if (status[0] || !status[6] || int'(status[5:2]) != 8 + FC8G)
+          fail($sformatf("lane 0 LANE_STATUS %08h after 8GFC written %0d ns from its rx reset%s: expected running, forced 8GFC",
+                         status, offset, note));
+      end else begin
+        read_lane(0, LANE_STATUS, status);
+        if (int'(status[5:2]) != 0 || status[6])
+          fail($sformatf("lane 0 LANE_STATUS %08h after type 7 written %0d ns from its rx reset%s: expected automatic, no type, not running",
+                         status, offset, note));
+      end
+    end
+    for (int register = OVF_COUNT; register <= UNF_COUNT; register++) begin
+      read_lane(0, register, count);
+      if (count != 0)
+        fail($sformatf("lane 0 counter %0h reads %0d after the configuration sweep at %0.0f ppm%s", register, count, ppm,
+                       note));
+    end
+    read_lane(0, DEL_COUNT, count);
+    $display("bench: configuration sweep at %0.0f ppm%s ending at %0.0f ns: %0d fill units deleted", ppm, note, now(), count);
+    if (ppm > 0.0 && count == 0)
+      fail($sformatf("lane 0 deleted no fill unit in the configuration sweep at %0.0f ppm", ppm));
   endtask
 
   // STOPPED CLOCK ON EVERY LANE
@@ -3017,7 +3211,7 @@ module sitka_cfe_tb;
       "ordered_sets": limit_ns = 230000.0;
       "frame_faults": limit_ns = 100000.0;
       "config_link": limit_ns = 150000.0;
-      "resets": limit_ns = 90000.0;
+      "resets": limit_ns = 130000.0;
       "line_errors": limit_ns = 90000.0;
       default: limit_ns = 60000.0;
     endcase
