@@ -561,6 +561,26 @@ The client type in use (LANE_STATUS, and ``rd_client_type`` of the EB) is
 ``client_type``. The core-side copies of protocol and sync are cleared while
 the core side is down and are refreshed by the first transfer after it.
 
+A configuration transfer starts in every cycle in which the core side is up
+and the previous one has been acknowledged, so ``force_type`` is sent again
+every few rx cycles. Across a lane reset:
+
+* No transfer starts while the core side is in DOWN. The core side clears its
+  request toggle from the cycle after it has seen ``rx_down``, and the rx side
+  clears its acknowledge and its copy of ``force_type`` while it sees
+  ``core_down``. A transfer in flight at the reset is dropped.
+* The first transfer after the reset starts in the cycle after the core side
+  leaves DOWN and carries ``force_type`` as LANE_CTRL holds it in that cycle.
+  That includes a write whose access cycle fell while the lane was down. A
+  write after that cycle is carried by the next transfer.
+* Until the first transfer arrives, the rate adapter follows the detected
+  protocol, which is 0 after the reset. The transfer arrives within one rx
+  cycle of the rx side leaving reset, and the next one within four rx and five
+  core cycles after that. The aligner needs three comma words for SYNC and the
+  adapter four words of lookahead, so every word written to the EB after a
+  reset is tagged under a type carried by a transfer that started after the
+  release.
+
 Quad units
 ==========
 
@@ -702,7 +722,8 @@ What each reset does alone:
 
 No port accepts a transfer while the logic behind it is in reset. The quads'
 ``blk_valid`` and ``csr_ack`` are 0 while the quad core is in reset, and a
-lane hands no block while its core side is down.
+lane hands no block after the first cycle of DOWN on its core side (see
+Blocks in flight at a lane reset).
 
 Lane reset handshake
 --------------------
@@ -717,14 +738,27 @@ rx RUN                DOWN on the rx reset or ``core_down_sync`` = 1
 rx DOWN      1        HOLD when there is no rx reset and ``core_down_sync`` = 1
 rx HOLD      0        RUN when ``core_down_sync`` = 0, DOWN on the rx reset
 core RUN              DOWN on a core cause or ``rx_down_sync`` = 1
-core DOWN    1        RUN when there is no core cause, ``seen`` = 1 and
+core DOWN    1        WAIT when there is no core cause, ``seen`` = 1 and
                       ``rx_down_sync`` = 0
+core WAIT    0        RUN when ``rx_reset_sync`` = 0, DOWN on
+                      ``rx_down_sync`` = 1
 ===========  ======  ===========================================================
 
 The core causes are the core reset, LANE_CTRL.lane_reset and
 ``clock_stopped`` while a rate was valid. ``seen`` records
-``rx_down_sync`` = 1 while the core side is DOWN. The rx side is in reset in
-DOWN and HOLD, the core side in DOWN.
+``rx_down_sync`` = 1 while the core side is DOWN. ``rx_reset_sync`` is the
+rx side's reset (DOWN or HOLD) through ``cfe_sync``. The rx side is in reset
+in DOWN and HOLD, the core side in DOWN.
+
+WAIT makes the handshake complete in both directions. HOLD answers a DOWN
+only once, so the core side must not enter DOWN again until the rx side has
+seen the release and left HOLD. Without WAIT, a LANE_CTRL.lane_reset write
+that lands in the cycle after a release raised ``core_down`` again before
+any ``rx_clk`` edge sampled it low, and the lane stayed down until its next
+rx reset (``test=resets``, configuration sweep). A cause that arrives in WAIT
+is kept and taken as soon as WAIT ends, so a one-cycle cause is never lost.
+The core side is out of reset in WAIT, and only its core reset clears its
+registers there.
 
 * A reset on either side takes both sides down, and the rx side stays
   cleared until the core side has released.
@@ -738,7 +772,59 @@ DOWN and HOLD, the core side in DOWN.
   last for the handshake, and a one-cycle LANE_CTRL.lane_reset is a full lane
   reset.
 * A core reset alone with a stopped ``rx_clk`` leaves the core side in DOWN,
-  which is the wanted result.
+  which is the wanted result. If ``rx_clk`` stops between a release and the
+  rx side's answer, the core side stays in WAIT with the rx side held in
+  HOLD, and a cause waits until the clock runs again.
+
+Blocks in flight at a lane reset
+--------------------------------
+
+An rx reset reaches the block assembler in a fixed number of edges, counted
+from the fall of ``rx_rst_n_n``:
+
+#. ``cfe_reset_sync`` asserts the lane's rx reset at once.
+#. The next rising edge of the lane's ``rx_clk`` puts the rx side in DOWN
+   (``rx_down`` = 1).
+#. ``cfe_sync`` carries ``rx_down`` to the core side in three ``core_clk``
+   edges, and the fourth edge puts the core side in DOWN.
+#. The fifth edge clears the block assembler. The arbiter can still take a
+   finished block on that edge, but on no later one.
+
+The blocks of the lane that can leave egress after ``rx_rst_n_n`` falls are
+therefore exactly those that the quad arbiter has taken up to and including
+the fifth ``core_clk`` edge after the first ``rx_clk`` edge. They are in the
+arbiter's output register, the top's pipeline stage (quads 0 and 1), the
+buffer's input register, the quad buffer or the egress. A lane reset flushes
+none of these, so every one of them leaves, in order and ahead of the first
+block formed after the release, unless the buffer was full and dropped it
+(DROP_COUNT_n). The partial block, and a finished block that the arbiter has
+not taken by the fifth edge, are lost.
+
+How many that is depends on the egress:
+
+* With ``eg_ready`` at 1 and the buffers at their steady level, a taken block
+  leaves within 26 cycles: 1 to 2 to reach the buffer's input register, 1 to
+  be written and counted, up to 15 waiting for its slot, 4 for the request
+  and the read, and 3 through the egress. A lane finishes at most one block
+  per 18 cycles, and the fifth edge comes at most one ``rx_clk`` period and
+  five cycles after ``rx_rst_n_n`` falls (under 8 ns at 8GFC, even 20% slow).
+  The block taken two before the last one has therefore left before the
+  reset starts, and at most two blocks of the lane leave after it.
+* While ``eg_ready`` is 0 the blocks wait in the egress (8 blocks, its
+  credits) and in the quad buffer (up to 32 per client), and they all leave
+  once ``eg_ready`` returns to 1. Under a stall longer than the reset they
+  are the egress's 8 blocks and the client's BUF_LEVEL_n, read after the
+  fifth edge plus three cycles, when the last block taken has reached the
+  buffer.
+* Otherwise the bound is the storage behind the assembler, 41 blocks (one
+  in the arbiter and pipeline, 32 in the buffer, 8 in the egress).
+
+LANE_CTRL.lane_reset acts in the same way, with the core side in DOWN within
+two cycles of the access cycle and the assembler cleared one cycle later. A
+lane whose ``rx_clk`` stops still reads out its EB, up to 29 words with 7 more
+in the assembler, before the underflow stops it, so 4 more blocks can follow.
+A core reset empties the buffers and the egress, and no block from before it
+leaves.
 
 Minimum reset lengths
 ---------------------
