@@ -48,6 +48,44 @@ unit-cfe_elastic_buf: $(addprefix unit-eb-,$(EB_TEST_DEPTHS))
 $(addprefix unit-eb-,$(EB_TEST_DEPTHS)): unit-eb-%:
 	$(call unit_run,cfe_elastic_buf,$(BUILD)/unit/cfe_elastic_buf_$*,-GEB_DEPTH=$*)
 
+# UNIT SIZES
+# Each unit synthesized alone with the flow's synthesis settings, and the cells
+# of both levels' routed databases counted by unit. The target only reads
+# FLOW_BUILD and writes its table to the build folder.
+SIZES_CPUS ?= $(FLOW_CPUS)
+SIZES_JOBS ?= 2
+
+.PHONY: unit-sizes
+unit-sizes:
+	mkdir -p $(BUILD)/sizes
+	taskset -c $(SIZES_CPUS) $(PYTHON) scripts/unit_sizes.py --flow-home $(FLOW_HOME) --flow-build $(FLOW_BUILD) \
+	  --dont-use '$(FLOW_DONT_USE)' --jobs $(SIZES_JOBS) --work $(BUILD)/sizes --table $(BUILD)/unit_sizes.rst \
+	  2>&1 | tee $(BUILD)/sizes/unit_sizes.log; test $${PIPESTATUS[0]} -eq 0
+
+# A copy of the flow's results in which 200 of the quad's hold buffers carry an
+# unknown name must fail, and the top, untouched, must pass.
+SIZES_SELFTEST = $(abspath $(BUILD))/sizes_selftest
+SIZES_DAMAGED = $(SIZES_SELFTEST)/flow/cfe_quad/results/asap7/cfe_quad/base/6_final.odb
+
+.PHONY: unit-sizes-selftest
+unit-sizes-selftest:
+	rm -rf $(SIZES_SELFTEST)
+	for level in cfe_quad sitka_cfe; do \
+	  mkdir -p $(SIZES_SELFTEST)/flow/$$level/results/asap7/$$level/base; \
+	  ln -s $(FLOW_BUILD)/$$level/results/asap7/$$level/base/* $(SIZES_SELFTEST)/flow/$$level/results/asap7/$$level/base/; \
+	done
+	rm $(SIZES_DAMAGED)
+	SIZES_DB=$(FLOW_BUILD)/cfe_quad/results/asap7/cfe_quad/base/6_final.odb SIZES_DAMAGED=$(SIZES_DAMAGED) \
+	  taskset -c $(SIZES_CPUS) openroad -no_init -exit tests/cases/damage_sizes.tcl > $(SIZES_SELFTEST)/damage.log 2>&1
+	grep '^Damaged' $(SIZES_SELFTEST)/damage.log
+	! taskset -c $(SIZES_CPUS) $(PYTHON) scripts/unit_sizes.py --flow-home $(FLOW_HOME) --flow-build $(SIZES_SELFTEST)/flow \
+	  --dont-use '$(FLOW_DONT_USE)' --jobs $(SIZES_JOBS) --work $(SIZES_SELFTEST)/sizes --table $(SIZES_SELFTEST)/unit_sizes.rst \
+	  > $(SIZES_SELFTEST)/unit_sizes.log 2>&1
+	grep -E '^(PASS|FAIL) unit-sizes' $(SIZES_SELFTEST)/unit_sizes.log
+	grep -q '^FAIL unit-sizes cfe_quad: 200 of' $(SIZES_SELFTEST)/unit_sizes.log
+	grep -q '^PASS unit-sizes sitka_cfe' $(SIZES_SELFTEST)/unit_sizes.log
+	@echo "PASS unit-sizes-selftest: the quad with 200 unknown cell names fails"
+
 # FORMAL
 # The EB's Gray cycle, one task per depth from 24 to 40.
 .PHONY: formal
