@@ -63,6 +63,7 @@ def synthesize(args, vars_file, unit):
     settings["VERILOG_TOP_PARAMS"] = " ".join(f"{key} {value}" for key, value in parameters.items())
     settings["SYNTH_BLACKBOXES"] = " ".join(blackboxes)
     settings["SDC_FILE_CLOCK_PERIOD"] = os.path.join(folders["RESULTS_DIR"], "clock_period.txt")
+    settings.update(args.set)
     exports = " ".join(f"export {key}='{value}';" for key, value in settings.items())
 
     # The clock period file is what the flow writes from ABC_CLOCK_PERIOD_IN_PS.
@@ -194,6 +195,7 @@ def flow_prefix(name):
 # through the flow's buffers, at their deepest common path.
 def count_cells(path, rows):
     instances, drives, loads, port_nets = {}, {}, {}, set()
+    inputs, drivers, input_ports = {}, {}, {}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "I":
@@ -202,10 +204,14 @@ def count_cells(path, rows):
             _, inst, pin, direction, net = fields
             if direction == "OUTPUT":
                 drives.setdefault(inst, []).append(net)
+                drivers[net] = inst
             else:
                 loads.setdefault(net, []).append(inst)
+                inputs.setdefault(inst, []).append(net)
         elif fields[0] == "B" and fields[2] == "OUTPUT":
             port_nets.add(fields[3])
+        elif fields[0] == "B" and fields[2] == "INPUT":
+            input_ports[fields[3]] = fields[1]
 
     # A named synthesized cell is a register (named after the wire it drives)
     # or a cell that the RTL instantiates.
@@ -256,8 +262,62 @@ def count_cells(path, rows):
                     stack[-1][2].append(memo[current])
         return memo[inst]
 
+    def row_of(path):
+        text = ".".join(path)
+        return next(row for row, pattern in rows if re.search(pattern, text))
+
+    # The flow's buffers are also listed by what they lead to, through other
+    # buffers and through inverters: ports, macro pins, or the cells of a
+    # unit. In the level's own logic the register is named.
+    own_row = rows[-1][0]
+
+    def endpoint(load):
+        if load is None:
+            return "output ports"
+        master, master_type = instances[load]
+        if master_type == "BLOCK":
+            return f"{master} pins"
+        named = classes[load] is None and load not in anonymous
+        found = split_path(load)[:-1] if named else unit_path(load)
+        if found is None:
+            return "no load"
+        row = row_of(found)
+        if row == own_row and named:
+            register = re.sub(r"\[\d+\]", "[k]", re.sub(r"\$_\w+_$", "", load.replace("\\", "")))
+            return f"{row}, {re.sub(r'_[0-9]+$', '_k', register)}"
+        return row
+
+    ends = {}
+
+    def endpoints(inst):
+        if inst not in ends:
+            ends[inst] = set()
+            found = set()
+            for load in sinks(inst):
+                if load is not None and classes[load] in FLOW_ROWS and classes[load] != "tie cells":
+                    found |= endpoints(load)
+                elif load in anonymous and instances[load][0].startswith(("INV", "BUF")):
+                    found |= endpoints(load)
+                else:
+                    found.add(endpoint(load))
+            ends[inst] = found
+        return ends[inst]
+
+    # Where a repair buffer's chain of flow buffers starts: a port, or logic.
+    def source(inst):
+        for _ in range(len(instances)):
+            nets = inputs.get(inst, [])
+            if len(nets) != 1:
+                return "logic"
+            if nets[0] in input_ports:
+                return "port " + input_ports[nets[0]]
+            inst = drivers.get(nets[0])
+            if inst is None or classes[inst] not in FLOW_ROWS:
+                return "logic"
+        return "logic"
+
     counts = {row: 0 for row, _ in rows}
-    flow_counts, prefixes, unattributed = {}, {}, list(unknown)
+    flow_counts, prefixes, served, unattributed = {}, {}, {}, list(unknown)
     for inst, label in classes.items():
         if inst in unknown:
             continue
@@ -265,17 +325,20 @@ def count_cells(path, rows):
             flow_counts[label] = flow_counts.get(label, 0) + 1
             key = (label, flow_prefix(inst))
             prefixes[key] = prefixes.get(key, 0) + 1
+            if label in FLOW_ROWS and label != "tie cells":
+                found = set(endpoints(inst))
+                key = (label, found.pop() if len(found) == 1 else "several" if found else "no load")
+                served[key] = served.get(key, 0) + 1
+            if label == "slew and timing repair":
+                key = ("repair buffers fed from", source(inst))
+                served[key] = served.get(key, 0) + 1
             continue
         found = unit_path(inst)
         if found is None:
             unattributed.append(inst)
             continue
-        text = ".".join(found)
-        for row, pattern in rows:
-            if re.search(pattern, text):
-                counts[row] += 1
-                break
-    return counts, flow_counts, prefixes, unattributed, len(anonymous)
+        counts[row_of(found)] += 1
+    return counts, flow_counts, prefixes, unattributed, len(anonymous), served
 
 
 # TABLE
@@ -308,8 +371,8 @@ def write_table(path, synth, quad, top, runs):
     def row(label, estimate, synthesized, placed):
         lines.append((label, number(estimate), number(synthesized), number(placed)))
 
-    quad_units, quad_flow, _, quad_left, _ = quad
-    top_units, top_flow, _, top_left, _ = top
+    quad_units, quad_flow, _, quad_left, _, _ = quad
+    top_units, top_flow, _, top_left, _, _ = top
     cells = {name: counts["cells"] for name, counts in synth.items()}
 
     for label, name, estimate in LANE_ROWS:
@@ -380,7 +443,10 @@ def main():
     parser.add_argument("--runs", nargs=3, default=["S1", "R3", "R10"], help="synthesis, quad and top run names")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--limit", type=float, default=0.001, help="largest share of placed cells without a class")
+    parser.add_argument("--only", nargs="+", help="synthesize these units alone and stop, for trials")
+    parser.add_argument("--set", nargs="+", default=[], metavar="NAME=VALUE", help="flow setting changed for a trial")
     args = parser.parse_args()
+    args.set = dict(item.split("=", 1) for item in args.set)
     args.out = os.path.abspath(args.work)
     args.flow_build = os.path.abspath(args.flow_build)
     os.makedirs(args.out, exist_ok=True)
@@ -389,7 +455,8 @@ def main():
     vars_files = {level: write_vars(args, level) for level in ("cfe_quad", "sitka_cfe")}
     synth = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        jobs = [pool.submit(synthesize, args, vars_files[unit[1]], unit) for unit in UNITS]
+        units = [unit for unit in UNITS if not args.only or unit[0] in args.only]
+        jobs = [pool.submit(synthesize, args, vars_files[unit[1]], unit) for unit in units]
         for job in concurrent.futures.as_completed(jobs):
             name, counts = job.result()
             synth[name] = counts
@@ -401,11 +468,14 @@ def main():
 
     with open(os.path.join(args.out, "synth_units.tsv"), "w") as table:
         table.write("unit\tmodule\tparameters\tblack_boxes\tcells\tflops\ticg\ttie\tbuffers\tother_instances\n")
-        for name, level, module, parameters, blackboxes in UNITS:
+        for name, level, module, parameters, blackboxes in units:
             counts = synth[name]
             table.write(f"{name}\t{module}\t{' '.join(f'{k}={v}' for k, v in parameters.items()) or '-'}\t"
                         f"{len(blackboxes)}\t{counts['cells']}\t{counts['flops']}\t{counts['icg']}\t{counts['tie']}\t"
                         f"{counts['buffers']}\t{counts['other_instances']}\n")
+
+    if args.only:
+        return
 
     # CELLS BY UNIT
     # The routed databases, and the flow's own synthesized ones for comparison.
@@ -419,7 +489,7 @@ def main():
 
     with open(os.path.join(args.out, "cells_by_unit.tsv"), "w") as table:
         table.write("level\tstage\trow\tcells\n")
-        for (level, stage), (units, flow, prefixes, left, anonymous) in counted.items():
+        for (level, stage), (units, flow, prefixes, left, anonymous, _) in counted.items():
             for name, value in list(units.items()) + sorted(flow.items()):
                 table.write(f"{level}\t{stage}\t{name}\t{value}\n")
             table.write(f"{level}\t{stage}\twithout a class\t{len(left)}\n")
@@ -429,6 +499,12 @@ def main():
         for level in ("cfe_quad", "sitka_cfe"):
             for (label, prefix), value in sorted(counted[level, "6_final"][2].items()):
                 table.write(f"{level}\t{label}\t{prefix}\t{value}\n")
+    with open(os.path.join(args.out, "flow_cells_by_unit.tsv"), "w") as table:
+        table.write("level\tclass\tleads to\tcells\n")
+        for level in ("cfe_quad", "sitka_cfe"):
+            for (label, row), value in sorted(counted[level, "6_final"][5].items()):
+                table.write(f"{level}\t{label}\t{row}\t{value}\n")
+
     write_table(args.table, synth, counted["cfe_quad", "6_final"], counted["sitka_cfe", "6_final"], args.runs)
     print(f"table written to {args.table}")
 
@@ -436,7 +512,7 @@ def main():
     # this script has not learned, and the table is then wrong by that much.
     status = 0
     for level in ("cfe_quad", "sitka_cfe"):
-        units, flow, _, left, _ = counted[level, "6_final"]
+        units, flow, _, left, _, _ = counted[level, "6_final"]
         counted_cells = sum(units.values()) + sum(flow.get(label, 0) for label in FLOW_ROWS) + len(left)
         verdict = "PASS" if len(left) <= args.limit * counted_cells else "FAIL"
         status |= verdict == "FAIL"
