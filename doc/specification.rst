@@ -932,8 +932,119 @@ Top outline (first estimate):
   A channel is 269 um2. It holds about 80 input and 64 output registers
   (52 um2) and five HB1xp67 hold buffers on each of the 80 driven input pins
   (23 um2).
-* The east arm has more room than the top's 12,000 cells need, because
-  the notch fixes its share of the die.
+* The east arm has more room than the top's own cells need, because the
+  notch fixes its share of the die.
+
+At ``EB_DEPTH`` = 24 the signed-off layouts hold 158,586 cells, not
+counting taps, edge cells, fill, decaps, macros and the quads at the top:
+33,516 in each quad (run R3) and 24,522 of the top's own (run R10). The
+figure of about 148,000 that we gave before came from run R1, with the quad
+counted at global route (32,480) and the top at 18,016, before later runs
+raised its hold margin to 35 ps. R1's top had 2,323 hold buffers and R10's
+has 8,260. The table sets each unit against the estimate.
+
+* Synthesized cells (run S1) are each module synthesized alone, as the top,
+  with the flow's synthesis script and settings and the parameters it has
+  in the design. ``cfe_lane`` and ``cfe_quad`` own logic and the top's
+  shared logic are their modules with the units below them left as black
+  boxes.
+* Placed cells are counted in the routed databases by instance path.
+  Registers and the cells that the RTL instantiates keep their unit's path
+  in their names (for example ``gen_lane[0].u_lane.u_buffer``). The other
+  synthesized cells lose their names when synthesis flattens the design, so
+  each is counted with the unit of the registers, macro pins and ports that
+  it drives, at their deepest common path. A cell that drives several units
+  goes to the level above them. Cells added by the flow are known by their
+  names and listed by the step that added them.
+* Lane units are given per lane. Their placed figures are the mean of a
+  quad's four lanes.
+
+=================================================  ========  ================  ================
+unit                                               estimate  synthesized (S1)  placed (R3, R10)
+=================================================  ========  ================  ================
+comma aligner ``cfe_comma_align``, per lane        900       818               737
+decoder ``cfe_dec8b10b``, per lane                 400       523               390
+classifier ``cfe_classify``, per lane              900       997               838
+rate adapter ``cfe_rate_adapt``, per lane          450       513               415
+elastic buffer ``cfe_elastic_buf``, per lane       2,300     2,870             2,609
+block assembler ``cfe_block_asm``, per lane        700       581               449
+lane control, ``cfe_lane`` own logic, per lane     400       1,553             1,383
+one lane                                           6,050     7,855             6,821
+four lanes                                         24,200    31,420            27,285
+``cfe_quad_arb``                                             1,018             729
+``cfe_quad_csr``                                             420               203
+arbiter and register slave together                1,800     1,438             932
+``cfe_quad`` own logic (note 1)                              289               344
+quad logic, sum of the units                       26,000    33,147            28,561
+quad logic, ``cfe_quad`` synthesized whole                   30,518
+quad clock tree (with 457 dummy loads)                       0                 1,532
+quad hold buffers                                            0                 2,276
+quad slew and timing repair buffers                          0                 825
+quad port buffers (16 of them on scan ports)                 0                 282
+quad scan output gates                                       0                 8
+quad tie cells                                               2                 32
+quad cells without a class                                                     0
+quad total                                         26,000    30,518            33,516
+quad taps, edge cells, fill, decaps (not counted)                              34,054
+``cfe_qbuf``, four                                 4,000     4,260             3,774
+``cfe_calendar``                                   2,500     167               135
+``cfe_egress``                                     1,500     4,744             3,543
+``cfe_csr``                                        2,500     3,312             2,874
+``cfe_pipe`` stages (note 2)                                 1,856             884
+top clock mux, reset synchronizer, shared logic              17                590
+pipeline, reset and test together                  1,500     1,873             1,474
+top logic, sum of the units                        12,000    14,356            11,800
+top logic, ``sitka_cfe`` synthesized whole                   12,611
+top clock tree (with 301 dummy loads)                        0                 805
+top hold buffers                                             0                 8,260
+top slew and timing repair buffers                           0                 2,052
+top port buffers (8 of them on scan ports)                   0                 605
+top scan output gates                                        0                 36
+top tie cells                                                2                 964
+top cells without a class                                                      0
+top total                                          12,000    12,611            24,522
+top taps, edge cells, fill, decaps (not counted)                               114,247
+design, four quads and the top                     116,000   134,683           158,586
+=================================================  ========  ================  ================
+
+Note 1: the rx capture registers, core port registers, clock muxes and reset
+synchronizers. Note 2: two stages of 146 bits, eight of 43 and eight of 32.
+
+* The units synthesized alone come to more than their modules synthesized
+  whole (33,147 against 30,518 in the quad, 14,356 against 12,611 at the
+  top). Alone, a unit keeps every output, with an inverter behind each
+  registered output bit because DFFHQNx1 has only QN, and no constant
+  crosses its boundary. In the flattened quad, for example, the rate adapter
+  keeps 107 of its 143 registers. Synthesized whole, both modules give
+  exactly the flow's netlists of R3 and R10.
+* Placement removes the 1,955 buffers that synthesis put into the quad (809
+  at the top) before it buffers again. The placed logic is therefore the
+  netlist less those buffers and the two tie cells, and every buffer of the
+  flow is in the rows below it.
+* Of the quad's 2,276 hold buffers, 1,082 stand before its core-side
+  outputs, whose minimum external delay is 0, and 640 delay the 80 rx data
+  bits to their capture registers (see Clock trees). Of the top's 8,260,
+  2,566 lead into ``cfe_egress``, 1,825 into the quad buffers' registers,
+  547 to SRAM pins and 1,005 into ``cfe_csr``. The estimate named only the
+  hold buffers at the macro pins, under ``cfe_qbuf``, without a figure of
+  their own.
+* Scan changes few counts. The swap to SDFH is one for one, and each quad
+  adds 426 slew buffers on ``scan_en`` and ``test_mode``, 16 port buffers
+  and 8 output gates.
+
+The estimate was short by 42,586 placed cells. Three quarters of that are
+the flow's own cells (32,542, of them 17,364 hold buffers), which the
+estimate left out. The rest is in the logic, and not in the synthesis
+settings, since ABC's area script or the smallest cells would save only 1%
+to 5% of the netlist (trials of run S1). The estimate counted one cell a
+register bit and about 2,800 registers a quad outside the EB storage, but
+the quad has 5,047 beside its 2,112 storage bits, and as DFFHQNx1 has only
+QN, its netlist holds 4,746 inverters beside its 7,171 registers. By unit,
+lane control is the largest miss (1,553 cells a lane against 400, for its
+eight 16-bit event counters, status crossings and read mux), then
+``cfe_egress`` (4,744 against 1,500, for the eight 144-bit blocks of its
+FIFO and output pair) and the EB (2,870 against 2,300 even at depth 24),
+while ``cfe_calendar`` needs 167 cells against 2,500.
 
 Clock trees
 ===========
