@@ -81,19 +81,18 @@ def synthesize(args, vars_file, unit):
 # Standard cells only. Macros, hardened quads and black boxes are counted
 # apart, and the split is by cell function.
 def read_stat(path):
-    counts = {"cells": 0, "flops": 0, "icg": 0, "tie": 0, "buffers": 0, "area": 0.0, "other_instances": 0}
+    counts = {"cells": 0, "flops": 0, "icg": 0, "tie": 0, "buffers": 0}
     instances = 0
     for line in open(path):
         match = re.match(r"\s+(\d+)\s+(\S+)\s+(\S+)$", line)
         if not match:
             continue
-        count, area, cell = int(match.group(1)), match.group(2), match.group(3)
+        count, cell = int(match.group(1)), match.group(3)
         if cell == "cells":
             instances += count
         if not cell.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")):
             continue
         counts["cells"] += count
-        counts["area"] += float(area)
         if cell.startswith(("DFF", "SDF")):
             counts["flops"] += count
         elif cell.startswith("ICG"):
@@ -426,7 +425,7 @@ def write_table(path, synth, quad, top, runs):
         table.write(rule + "\n")
 
 
-def dump_cells(args, database, cells):
+def dump_cells(database, cells):
     environment = dict(os.environ, SIZES_DB=database, SIZES_CELLS=cells)
     with open(cells + ".log", "w") as log:
         subprocess.run(["openroad", "-no_init", "-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), "unit_cells.tcl")],
@@ -484,7 +483,7 @@ def main():
         for level, rows in (("cfe_quad", QUAD_ROWS), ("sitka_cfe", TOP_ROWS)):
             database = os.path.join(args.flow_build, level, "results", "asap7", level, "base", stage + ".odb")
             cells = os.path.join(args.out, f"{level}.{stage}.cells")
-            dump_cells(args, database, cells)
+            dump_cells(database, cells)
             counted[level, stage] = count_cells(cells, rows)
 
     with open(os.path.join(args.out, "cells_by_unit.tsv"), "w") as table:
