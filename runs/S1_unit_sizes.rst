@@ -5,7 +5,7 @@ The requirements planned 26,000 cells a quad and 12,000 for the top's own
 logic, 116,000 in all. S1 puts a figure on every unit of the plan, once
 synthesized alone and once as placed in the signed-off layouts of R3 (quad)
 and R10 (top), so that the difference can be placed. It was run on
-2026-12-27 from commit 4c493cf, on two cores, in 313 s::
+2026-12-27 from commit 61f8e07, on two cores, in 320 s::
 
    make unit-sizes FLOW_BUILD=/var/cache/sitka/build_r3 SIZES_CPUS=8-9
 
@@ -63,9 +63,11 @@ so 7,159 scan flops).
 Cross-check against the flow
 ----------------------------
 
-The whole-module runs give exactly the flow's netlists: 30,518 cells for
-the quad, as ``synth_stat.txt`` of R3 says, and 12,611 standard cells for the
-top, whose stat counts 12,627 with its 4 quads and 12 SRAMs.
+The whole-module runs give exactly the flow's netlists. ``cmp`` finds S1's
+``1_2_yosys.v`` of ``cfe_quad`` and ``sitka_cfe`` equal byte for byte to
+those of R3 and R10: 30,518 cells for the quad, as R3's ``synth_stat.txt``
+says, and 12,611 standard cells for the top, whose stat counts 12,627 with
+its 4 quads and 12 SRAMs.
 
 Synthesized alone, the units add up to more: 33,147 against 30,518 in the
 quad (8.6% more) and 14,356 against 12,611 at the top (13.8% more).
