@@ -912,6 +912,10 @@ within 200 ps of each other at the first synchronizer stage.
      - rx to core, core to rx
      - level through ``cfe_sync``
      - 1 each
+   * - ``rx_reset`` (ends the core side's WAIT)
+     - rx to core
+     - level through ``cfe_sync``
+     - 1
    * - ``rd_running`` (arms the overflow check)
      - core to rx
      - level through ``cfe_sync``
