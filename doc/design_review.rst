@@ -293,3 +293,72 @@ worked through in the same way as the cases above.
      - The entries are plain enabled registers, and synthesis infers the
        same ICGs.
      - bench run times (about 17 s for all runs)
+
+Closure review
+==============
+
+Before hand-off we went once more through what a block owner would still
+hold open: the survivors of the mutant draws, the exception that sign-off
+could not prove, the reset and restart figures that the bench had only
+bounded, and the hand-off views. Each row ends with a check that was seen
+to fail on the fault it targets, or with the reason why none can exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - serious
+     - A LANE_CTRL.lane_reset write that lands in the core cycle after a
+       lane leaves DOWN raised ``core_down`` again 1 ns later, before any
+       ``rx_clk`` edge sampled it low. HOLD answers only once, so ``seen``
+       never came and the lane stayed down until its next rx reset
+       (LANE_STATUS ``00000031`` 100 ns after the release write). Any core
+       cause in that window did the same.
+     - The core side waits after a release (WAIT) until the rx side is seen
+       in RUN, through a new ``cfe_sync`` on ``rx_reset``. A cause raised
+       in WAIT is kept and taken when WAIT ends, and LANE_STATUS ``[0]``
+       reads 1 while it waits. Both layouts were rebuilt from this RTL.
+     - ``test=resets``, LANE_CTRL sweep (73 write offsets around lane 0's
+       rx reset, nominal and 20% slow ``rx_clk``, with and without
+       lane_reset), which failed on the RTL of 89614ad
+   * - C2
+     - moderate
+     - The hold false path of the quad's shift mode (first synchronizer
+       stages and ``forced_type_rx``) lies inside ``scan_clk``, and
+       sign-off's ``exceptions`` check cannot prove it.
+     - ``check-scan`` forces the D pin of each of those flops to the
+       opposite of SI at every shift edge and fails unless the flop takes
+       SI. The set is read from the SDC's own patterns and compared with
+       OpenROAD's ``get_pins``. The SDC's comment names the check.
+     - ``check-scan``, and ``check-scan-hold-selftest``, which ties one
+       such flop's SE low and fails on that flop
+   * - C3
+     - minor
+     - The specification gave about 148,000 placed cells, a count taken at
+       run R1 before the top's hold margin was raised, against 116,000
+       estimated.
+     - The size table in the specification, Size estimate, gives estimate,
+       synthesized and placed cells for each unit and for what the flow
+       adds. Three quarters of the shortfall is cells that the flow adds,
+       hold buffers most of all.
+     - ``make unit-sizes`` (run S1), with a self-test that renames 200
+       cells and fails
+   * - C4
+     - serious
+     - ``make handoff`` copied the flow's SDC files, which without the
+       sign-off tool's helper and variables give the flow's repair
+       variant (an output minimum of -100 ps at the quad, ``scan_in``
+       free in func). The kit's own sequential Liberty also disables the
+       clock gates' fall arc with ``scan_en`` held at 1, which left the
+       gated registers unclocked in shift, 2.7 to 3.0 ns optimistic.
+     - Plain SDCs are written for each level, mode and corner from a
+       session that reads the committed SDC as sign-off does, and the
+       hand-off carries the sequential libraries as sign-off reads them.
+     - ``check-handoff-sdc`` (plain ``sta``, slack within 1 ps of
+       sign-off's), and its self-test with a 900 ps ``core_clk``
