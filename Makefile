@@ -55,6 +55,34 @@ formal:
 	mkdir -p $(BUILD)/formal
 	cd tests/formal && sby -f -j 4 --prefix $(ROOT)/$(BUILD)/formal/eb cfe_eb_gray.sby
 
+# MUTANT PROOFS
+# Miters of the RTL against sign-off mutants that survived the bench, run as
+# FILE:TASKS. formal-mutants needs every listed proof to pass, and
+# formal-mutants-damaged needs every damaged input and bounded difference to
+# fail.
+MUTANT_SBY_JOBS ?= 2
+MUTANT_PROOFS = mutant_classify:proof,oneclock mutant_arb:rtl,top_9,seed3_11 \
+  mutant_lane:control_110,seed3_3,control_106 mutant_eb:filled_27
+MUTANT_FAILS = mutant_classify:damaged mutant_arb:damaged \
+  mutant_lane:control_110_damaged,seed3_3_damaged,control_106_damaged \
+  mutant_eb:filled_27_damaged,overflow_20,image_gray_106
+
+.PHONY: formal-mutants formal-mutants-damaged
+formal-mutants:
+	mkdir -p $(BUILD)/formal_mutants
+	cd tests/formal && for run in $(MUTANT_PROOFS); do \
+	  sby -f -j $(MUTANT_SBY_JOBS) --prefix $(ROOT)/$(BUILD)/formal_mutants/$${run%%:*} $${run%%:*}.sby $$(echo $${run#*:} | tr , ' ') || exit 1; \
+	done
+
+formal-mutants-damaged:
+	mkdir -p $(BUILD)/formal_mutants
+	cd tests/formal && for run in $(MUTANT_FAILS); do \
+	  sby -f -j $(MUTANT_SBY_JOBS) --prefix $(ROOT)/$(BUILD)/formal_mutants/$${run%%:*} $${run%%:*}.sby $$(echo $${run#*:} | tr , ' '); \
+	  for task in $$(echo $${run#*:} | tr , ' '); do \
+	    grep -q '^FAIL' $(ROOT)/$(BUILD)/formal_mutants/$${run%%:*}_$$task/status || { echo "$$task did not fail"; exit 1; }; \
+	  done; \
+	done
+
 # BENCH
 # The top-level bench on RTL outside signoff, for quick runs while working,
 # built with signoff's X handling so that a seed repeats its runs.

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr",
@@ -10,7 +11,8 @@ MAX_WIDTH = 8192  # port width of init_equal in formal_equal.v
 
 
 # REGISTER NAMES
-# Every flop bit of the gold instance is covered by whole named wires, and
+# Every flop bit of the gold instance is covered by whole named wires, the
+# narrowest first so that an unpacked array is taken by its elements, and
 # each memory word by its array element, so that the two copies can be tied
 # bit for bit at the first step.
 def register_names(module, gold):
@@ -29,7 +31,7 @@ def register_names(module, gold):
 
     names = []
     covered = set()
-    for name, bits in sorted(candidates, key=lambda item: (-len(item[1]), item[0])):
+    for name, bits in sorted(candidates, key=lambda item: (len(item[1]), item[0])):
         if not covered.issuperset(bits):
             names.append((name[len(gold) + 1:], len(bits)))
             covered.update(bits)
@@ -63,6 +65,10 @@ def main():
     parser.add_argument("output", help="SystemVerilog text for the miter to include")
     parser.add_argument("--gold", default="gold")
     parser.add_argument("--mutant", default="mutant")
+    parser.add_argument("--lemmas", metavar="FILE",
+                        help="also write an equality assertion for every register outside --changed")
+    parser.add_argument("--changed", action="append", default=[], metavar="REGEX",
+                        help="registers that the change can reach")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -78,6 +84,18 @@ def main():
         handle.write(f"// {len(names)} registers, {width} bits\n")
         handle.write(f"init_equal u_init_equal (\n  .a({{\n    {gold}}}),\n  .b({{\n    {mutant}}})\n);\n")
     print(f"init_equal.py: {len(names)} registers, {width} bits tied at the first step")
+
+    # Registers that the change cannot reach stay equal in every step. They
+    # are asserted, and so proven, which gives induction its strengthening.
+    if args.lemmas:
+        changed = [re.compile(pattern) for pattern in args.changed]
+        kept = [name for name, _ in names if not any(pattern.search(name) for pattern in changed)]
+        with open(args.lemmas, "w") as handle:
+            handle.write("always_comb begin\n")
+            for name in kept:
+                handle.write(f"  assert ({args.gold}.{name} == {args.mutant}.{name});\n")
+            handle.write("end\n")
+        print(f"init_equal.py: {len(kept)} registers asserted equal, {len(names) - len(kept)} left out")
 
 
 if __name__ == "__main__":

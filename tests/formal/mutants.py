@@ -114,6 +114,14 @@ MUTANTS = {
         "      image_gray <= at_or_before(image, image_target) ? to_gray(image_up) : to_gray(image_down);\n"
         "    end\n",
     ),
+
+    # DAMAGED INPUTS
+    # Changes that are not equivalent, to show that a miter can fail.
+    "seed4_control_106_damaged": (
+        "rtl/cfe_lane.sv",
+        "assign config_start = !core_down & (config_req == config_ack_core);",
+        "assign config_start = 1'b1;",
+    ),
 }
 
 # The filled check of seed 3, 27 needs its own copy of distance.

@@ -1,0 +1,116 @@
+module mutant_eb_miter #(
+  parameter int EB_DEPTH = 24
+) (
+  input logic        wr_clk,
+  input logic        wr_valid,
+  input logic [17:0] wr_word,
+  input logic        wr_delete_tag,
+  input logic        wr_repeat_tag,
+  input logic [1:0]  wr_unit_code,
+  input logic        rd_clk,
+  input logic        rd_lane_reset,
+  input logic [2:0]  rd_client_type,
+  input logic        rd_resync
+);
+
+  // LANE RESET
+  // In the lane the write side's reset is the core side's DOWN through a
+  // cfe_sync, and the core side leaves DOWN only while it sees the write
+  // side's reset flag.
+  logic wr_lane_reset;
+
+  cfe_sync u_lane_reset_sync (
+    .clk (wr_clk),
+    .d   (rd_lane_reset),
+    .q   (wr_lane_reset)
+  );
+
+  logic rd_started = 1'b0;
+  logic rd_reset_last = 1'b1;
+
+  always_ff @(posedge rd_clk) begin
+    rd_started <= 1'b1;
+    rd_reset_last <= rd_lane_reset;
+  end
+
+  always_comb begin
+    if (!rd_started) assume (rd_lane_reset);
+    if (rd_reset_last && !rd_lane_reset) assume (gold.write_reset_core);
+  end
+
+  // BUFFERS
+  logic        gold_wr_overflow, mutant_wr_overflow;
+  logic        gold_rd_valid,    mutant_rd_valid;
+  logic [17:0] gold_rd_word,     mutant_rd_word;
+  logic        gold_rd_running,  mutant_rd_running;
+  logic        gold_rd_underflow, mutant_rd_underflow;
+  logic        gold_rd_deleted,  mutant_rd_deleted;
+  logic        gold_rd_inserted, mutant_rd_inserted;
+  logic [6:0]  gold_rd_fill,     mutant_rd_fill;
+
+  cfe_elastic_buf #(.EB_DEPTH(EB_DEPTH)) gold (
+    .wr_clk, .wr_lane_reset, .wr_valid, .wr_word, .wr_delete_tag, .wr_repeat_tag, .wr_unit_code,
+    .rd_clk, .rd_lane_reset, .rd_client_type, .rd_resync,
+    .wr_overflow  (gold_wr_overflow),
+    .rd_valid     (gold_rd_valid),
+    .rd_word      (gold_rd_word),
+    .rd_running   (gold_rd_running),
+    .rd_underflow (gold_rd_underflow),
+    .rd_deleted   (gold_rd_deleted),
+    .rd_inserted  (gold_rd_inserted),
+    .rd_fill      (gold_rd_fill)
+  );
+
+  cfe_elastic_buf_mutant #(.EB_DEPTH(EB_DEPTH)) mutant (
+    .wr_clk, .wr_lane_reset, .wr_valid, .wr_word, .wr_delete_tag, .wr_repeat_tag, .wr_unit_code,
+    .rd_clk, .rd_lane_reset, .rd_client_type, .rd_resync,
+    .wr_overflow  (mutant_wr_overflow),
+    .rd_valid     (mutant_rd_valid),
+    .rd_word      (mutant_rd_word),
+    .rd_running   (mutant_rd_running),
+    .rd_underflow (mutant_rd_underflow),
+    .rd_deleted   (mutant_rd_deleted),
+    .rd_inserted  (mutant_rd_inserted),
+    .rd_fill      (mutant_rd_fill)
+  );
+
+`ifdef INIT_EQUAL
+  `include "init_equal.svh"
+`endif
+
+  // CLOCKS
+  // An rx cycle (2.352 ns or longer) holds at least two core edges (1 ns).
+  logic [1:0] wr_edges = 2'd0;
+  logic [1:0] wr_edges_seen = 2'd0;
+  logic [1:0] rd_edges = 2'd2;
+
+  always_ff @(posedge wr_clk) begin
+    wr_edges <= wr_edges + 2'd1;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    wr_edges_seen <= wr_edges;
+    if (wr_edges != wr_edges_seen) begin
+      rd_edges <= 2'd1;
+    end else if (rd_edges != 2'd3) begin
+      rd_edges <= rd_edges + 2'd1;
+    end
+  end
+
+  always_comb begin
+    assume (wr_edges == wr_edges_seen || (wr_edges == wr_edges_seen + 2'd1 && rd_edges >= 2'd2));
+  end
+
+  // OUTPUTS
+  always_comb begin
+    assert (gold_wr_overflow == mutant_wr_overflow);
+    assert (gold_rd_valid == mutant_rd_valid);
+    assert (gold_rd_word == mutant_rd_word);
+    assert (gold_rd_running == mutant_rd_running);
+    assert (gold_rd_underflow == mutant_rd_underflow);
+    assert (gold_rd_deleted == mutant_rd_deleted);
+    assert (gold_rd_inserted == mutant_rd_inserted);
+    assert (gold_rd_fill == mutant_rd_fill);
+  end
+
+endmodule
