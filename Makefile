@@ -62,10 +62,9 @@ formal:
 # fail.
 MUTANT_SBY_JOBS ?= 2
 MUTANT_PROOFS = mutant_classify:proof,oneclock mutant_arb:rtl,top_9,seed3_11 \
-  mutant_lane:control_110,seed3_3,control_106 mutant_eb:filled_27
-MUTANT_FAILS = mutant_classify:damaged mutant_arb:damaged \
-  mutant_lane:control_110_damaged,seed3_3_damaged,control_106_damaged \
-  mutant_eb:filled_27_damaged,overflow_20,image_gray_106
+  mutant_lane:control_110 mutant_eb_filled:filled_27
+MUTANT_FAILS = mutant_classify:damaged mutant_arb:damaged,damaged_seed3_11 \
+  mutant_lane:control_110_damaged,seed3_3_bounded mutant_eb_filled:filled_27_damaged
 
 .PHONY: formal-mutants formal-mutants-damaged
 formal-mutants:

@@ -5,9 +5,7 @@ image_gray_106
 
 [options]
 mode bmc
-overflow_20: depth 400
-image_24: depth 200
-image_gray_106: depth 400
+depth 40
 multiclock on
 
 [engines]

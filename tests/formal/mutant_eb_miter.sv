@@ -25,17 +25,33 @@ module mutant_eb_miter #(
     .q   (wr_lane_reset)
   );
 
-  logic rd_started = 1'b0;
-  logic rd_reset_last = 1'b1;
+  // Power-up leaves the synchronizers random, so the first release also
+  // waits until the write side has been in reset for three of its edges,
+  // as the rx reset of at least eight rx cycles ensures in the lane. The
+  // outputs are compared from that release on.
+  logic       rd_started = 1'b0;
+  logic       rd_reset_last = 1'b1;
+  logic       settled = 1'b0;
+  logic [1:0] wr_reset_edges = 2'd0;
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_lane_reset) begin
+      wr_reset_edges <= 2'd0;
+    end else if (wr_reset_edges != 2'd3) begin
+      wr_reset_edges <= wr_reset_edges + 2'd1;
+    end
+  end
 
   always_ff @(posedge rd_clk) begin
     rd_started <= 1'b1;
     rd_reset_last <= rd_lane_reset;
+    if (rd_reset_last && !rd_lane_reset) settled <= 1'b1;
   end
 
   always_comb begin
     if (!rd_started) assume (rd_lane_reset);
     if (rd_reset_last && !rd_lane_reset) assume (gold.write_reset_core);
+    if (!settled && rd_reset_last && !rd_lane_reset) assume (wr_reset_edges == 2'd3);
   end
 
   // BUFFERS
@@ -102,15 +118,20 @@ module mutant_eb_miter #(
   end
 
   // OUTPUTS
+  // The lane's block assembler takes rd_word only with rd_valid, so the word
+  // is compared only then. Before the first write it can come from an index
+  // past the last entry, which reads a free value in each copy.
   always_comb begin
-    assert (gold_wr_overflow == mutant_wr_overflow);
-    assert (gold_rd_valid == mutant_rd_valid);
-    assert (gold_rd_word == mutant_rd_word);
-    assert (gold_rd_running == mutant_rd_running);
-    assert (gold_rd_underflow == mutant_rd_underflow);
-    assert (gold_rd_deleted == mutant_rd_deleted);
-    assert (gold_rd_inserted == mutant_rd_inserted);
-    assert (gold_rd_fill == mutant_rd_fill);
+    if (settled) begin
+      assert (gold_wr_overflow == mutant_wr_overflow);
+      assert (gold_rd_valid == mutant_rd_valid);
+      if (gold_rd_valid) assert (gold_rd_word == mutant_rd_word);
+      assert (gold_rd_running == mutant_rd_running);
+      assert (gold_rd_underflow == mutant_rd_underflow);
+      assert (gold_rd_deleted == mutant_rd_deleted);
+      assert (gold_rd_inserted == mutant_rd_inserted);
+      assert (gold_rd_fill == mutant_rd_fill);
+    end
   end
 
 endmodule
