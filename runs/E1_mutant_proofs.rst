@@ -31,8 +31,8 @@ Method
   from the start and each pulse at least 8 cycles of its clock (Minimum
   reset lengths), at least two core edges in every rx cycle (Clocks and
   modes, 2.352 ns against 1.0 ns), no register access in a cycle after
-  core_rst was sampled (the quad's register unit clears its strobes on
-  reset), and for the buffer the lane's reset handshake (the write side's
+  core_rst was sampled (no port takes a transfer in reset, Resets, and the
+  quad's register unit clears its strobes with core_rst), and for the buffer the lane's reset handshake (the write side's
   reset is core_down through a cfe_sync, and the core side leaves DOWN only
   while it sees the write side's reset flag).
 * Multi-clock miters run with ``multiclock on`` and free clocks under the
@@ -101,13 +101,13 @@ stopped proofs were run by hand with ``sby`` on the same files.
      - abc bmc3
      - BOUNDED, no difference to 40 steps; a difference needs a fill
        near 28 and is deeper
-     - 
+     - 87 s
    * - seed 2, 24
      - cfe_elastic_buf
      - as seed 2, 20
      - abc bmc3
      - BOUNDED, no difference to 40 steps
-     - 
+     - 54 s
    * - seed 3, 3
      - cfe_lane, units cut
      - resets, clock ratio, no access after a sampled core_rst
@@ -141,7 +141,7 @@ stopped proofs were run by hand with ``sby`` on the same files.
      - abc bmc3
      - BOUNDED, no difference to 40 steps; the expected late overflow
        flag is deeper
-     - 
+     - 181 s
 
 Every step of a multi-clock run is half a period of the faster clock at
 most, so 40 steps are 20 core cycles or less, well short of the twelve
@@ -247,7 +247,8 @@ Not done
 * Seed 3 3 and seed 4 control 106 are not proven. Both need the power-up
   behaviour settled first.
 * The buffer mutants (seed 2 20, seed 2 24, seed 3 control 106) were only
-  checked to 40 steps. A difference needs the buffer running with a fill
+  checked to 40 steps, and these bounded runs were not shown to fail on a
+  bad input. A difference needs the buffer running with a fill
   near its top, which bmc3 did not reach in about 3 minutes at 41 steps.
   The readings are not settled by these runs.
 * Seed 3 27 is proven for the comparison only, with the pointer range
