@@ -126,10 +126,13 @@ Resets
 * ``rx_rst_n_n`` comes from the SerDes and is low while its CDR is not
   locked. It must stay low for at least 8 cycles of that lane's running
   ``rx_clk_n`` (800 ns at ESCON's 10 MHz).
-* At power-up every ``rx_rst_n_n`` must be low together with ``core_rst_n``.
-  A lane that sees only the core reset still recovers through its reset
-  handshake once its ``rx_clk_n`` runs, but the handshake's rx-side state
-  starts unknown, so the rx reset is what guarantees a clean start.
+* At power-up every ``rx_rst_n_n`` must be low together with ``core_rst_n``,
+  and ``core_rst_n`` must stay low until every ``rx_clk_n`` has run 8 cycles
+  with its ``rx_rst_n_n`` low (800 ns at ESCON). The rx side clears only on
+  its own clock, so a core side released before that can leave reset on a
+  random handshake state and count one random status transfer. A lane whose
+  ``rx_clk_n`` does not run at power-up is undefined until it gets an rx
+  reset with its clock running.
 
 Test
 ====

@@ -855,6 +855,17 @@ reset                      minimum length while low
 LANE_CTRL.lane_reset       one register write (any length)
 =========================  =================================================
 
+At power-up every register, the handshake's included, starts unknown, and
+the rx side clears only on ``rx_clk`` edges. Each ``rx_rst_n_n`` must
+therefore be low together with ``core_rst_n``, and ``core_rst_n`` must stay
+low until every ``rx_clk_n`` has run 8 cycles with its ``rx_rst_n_n`` low
+(800 ns at ESCON). The rx side is then in DOWN and its ``rx_down`` has
+crossed before the core side can leave reset. A core side released earlier
+can take ``seen`` from a random synchronizer state, leave DOWN before the
+rx side has been reset and capture one status transfer of random counts.
+A lane whose ``rx_clk`` does not run at power-up is undefined until it gets
+an rx reset with its clock running.
+
 The quads leave reset one register stage after the top. ``cfe_csr`` needs
 more cycles than that to take a header, decode it and reach a quad, so the
 first request after a reset finds the quads running. The interface document
