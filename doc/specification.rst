@@ -154,6 +154,15 @@ and could not otherwise reach SYNC.
 word left the aligner, and the machine counts the pulses as they arrive. The
 aligner adds at most 3 rx cycles of latency.
 
+A loss of sync takes effect one word after the fourth bad word. Counting
+the ``rx_clk`` edge that samples the start of the fourth bad word at
+``rx_data`` as edge 1, the word leaves the aligner on edge 4, the decoder
+flags it on edge 5, and ``sync`` falls (with the ``sync_lost`` pulse) on
+edge 6. The aligned word after the fourth bad word is therefore the last one
+passed on with ``sync`` = 1 and written to the EB, and the word after that
+is the first one dropped. A fill unit cut at that point is written only in
+part, and the rate adapter does not tag it.
+
 Decoder
 -------
 

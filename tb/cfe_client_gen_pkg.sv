@@ -29,6 +29,10 @@ package cfe_client_gen_pkg;
   localparam int SPECIAL_BAD_SECOND = 6;   // character 1 goes out as a code violation
   localparam int SPECIAL_SYNC_LOST = 7;    // first word after the receiver has lost sync
 
+  // aligned words passed on in sync after the fourth bad word (the
+  // specification, Capture and comma alignment)
+  localparam int LOSS_WORDS = 1;
+
   localparam char_t K28_1 = 9'h13C;
   localparam char_t K28_7 = 9'h1FC;
 
@@ -250,14 +254,15 @@ package cfe_client_gen_pkg;
         add_set((frame_number % 8 < 4) ? fc_idle() : fc_arb_ff(), 0, 0);
     endfunction
 
-    // Four bad words, three good words apart, take the receiver out of sync
-    // one word after the fourth. The fourth is the second word of an R_RDY
-    // after an EOF, so the last word written is the first word of an Idle,
-    // which is no whole fill unit. Comma-free data follows for longer than
-    // the buffer holds, so that the buffer drains to an underflow, and R_RDY
-    // sets bring sync back without any fill word.
+    // Four bad words, three good words apart, take the receiver out of sync,
+    // and LOSS_WORDS words after the fourth still pass. The fourth is placed
+    // among R_RDY words after an EOF so that the last word written is the
+    // first word of an Idle, which is no whole fill unit. Comma-free data
+    // follows for longer than the buffer holds, so that the buffer drains to
+    // an underflow, and R_RDY sets bring sync back without any fill word.
     function void add_sync_loss();
       logic [35:0] r_rdy = fc_r_rdy();
+      int rdy_words = 2 * ((LOSS_WORDS + 1) / 2);
       add_set(fc_sof($urandom_range(0, 7)), 0, 0);
       add_payload(12);
       for (int i = 0; i < 3; i++) begin
@@ -266,9 +271,12 @@ package cfe_client_gen_pkg;
           for (int j = 0; j < 3; j++)
             add_word(random_word(), 0, 0, 1);
       end
+      for (int i = 0; i < 1 - (rdy_words - LOSS_WORDS); i++)
+        add_word(random_word(), 0, 0, 1);
       add_set(fc_eof($urandom_range(0, 3), 0), 0, 0, SPECIAL_EOF);
-      add_word(r_rdy[17:0], 0, 0);
-      add_word(r_rdy[35:18], 0, 0, 0, SPECIAL_BAD_SECOND);
+      for (int i = 0; i < rdy_words; i++)
+        add_word(i % 2 ? r_rdy[35:18] : r_rdy[17:0], 0, 0, 0,
+                 i == rdy_words - LOSS_WORDS ? SPECIAL_BAD_SECOND : SPECIAL_NONE);
       add_set(fc_idle(), 0, 0);
       add_word(random_word(), 0, 0, 0, SPECIAL_SYNC_LOST);
       for (int i = 0; i < 47; i++)
