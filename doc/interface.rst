@@ -345,6 +345,11 @@ comes 4 cycles after ``csr_req`` is sampled. The lane register is
 read or written in one cycle of that window, called the access cycle below.
 A clear-on-read takes place in the access cycle.
 
+Counted from the ``core_clk`` edge that takes a request's last word at
+``cfg_req`` as edge 0, the access cycle of a lane register runs from edge 6
+to edge 7. A write takes effect on edge 7, and a read returns the values
+that the lane's registers and status signals hold between edges 6 and 7.
+
 Configuration packets
 =====================
 

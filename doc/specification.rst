@@ -474,6 +474,13 @@ means that the true fill has reached ``D``:
   reaches ``D + 5``, which is below ``2D`` as the modulo distance needs. Up to
   5 words can be overwritten before the flag.
 
+The check on a write at rx edge ``n`` uses the image sampled on edge
+``n - 4``. When reading starts at a fill of ``D/2``, the image is level and
+stays there until the first read, so with no read in between the overflow
+is flagged on the ``(D/2 + 6)``-th write after the one that started reading.
+That write takes the fill from ``D + 5`` to ``D + 6`` (the 18th at ``D`` =
+24).
+
 The thresholds keep the true fill below ``D``. The read side's copy of the
 write pointer trails by up to five core cycles, at most 3 writes at
 425 MHz, and a unit is at most 4 words, so the margin ``D - HIGH - 4 - 3``
@@ -511,9 +518,20 @@ condition waits for new ones. A re-centre after an overflow waits for
 ``D/2`` new words too. It keeps ``rd_running`` low for at least 12 rx
 cycles at any rate, so the rx side always sees the drop and re-arms its
 check. A re-centre of 10 ns once went unseen by a GbE lane (16 ns period),
-which then never flagged again and wrapped into a false underflow. After a
-rate change the words in the buffer are still good and reading restarts at
-once.
+which then never flagged again and wrapped into a false underflow.
+
+After a rate change the words in the buffer are still good, so reading
+restarts as soon as the image has reached the re-centred read pointer.
+Counting the ``core_clk`` edge on which ``rd_client_type`` changes as edge
+0, the read pointer re-centres on edge 1, the image steps on edges 2 to
+``k + 1`` and ``rd_running`` rises on edge ``k + 2``. Here ``k`` is the
+distance from the image to ``wr_sync - D/2``, for a level image and no
+write during the walk. The image walks back when the fill was below
+``D/2``, by at most ``D/2`` words (at a fill of 0), so reading restarts at
+most ``D/2 + 2`` cycles after the change, 14 at ``D`` = 24. The accumulator
+starts from 0 on edge ``k + 2``, so the first read is due
+``ceil(1600 / step)`` cycles later (16 at GbE, 19 at FC1G), and ``rd_fill``
+shows it two cycles after that.
 
 **Status.** ``rd_fill`` is ``wr_sync - rd``. Underflows (UNF_COUNT) and
 overflows (OVF_COUNT) are flagged and counted only while reading. Deleted and inserted
@@ -560,15 +578,24 @@ toggle handshakes built on ``cfe_sync``:
   sync losses and EB overflows since the last transfer. The rx side holds
   the data from request to acknowledge and starts the next transfer as soon
   as the previous one is acknowledged. A transfer with a nonzero overflow
-  delta pulses ``rd_resync``.
+  delta pulses ``rd_resync``. With ``rx_clk`` edges 5 ns or more apart the
+  core answers each request before the next edge, so a transfer starts on
+  every fourth rx edge. An overflow flagged on the write of edge ``n`` is
+  carried by the first transfer that starts on edge ``n + 2`` or later, and
+  OVF_COUNT and ``rd_resync`` follow within five ``core_clk`` cycles of
+  that edge.
 * Configuration, core to rx. It carries ``force_type`` from LANE_CTRL. The
   rx side maps 1 to 4 to FC, 5 to GbE and 6 to ESCON for the rate adapter.
   0 and 7 leave the detected protocol in use.
 
 The client type in use (LANE_STATUS, and ``rd_client_type`` of the EB) is
 ``force_type`` when it is 1 to 6, otherwise the classifier's
-``client_type``. The core-side copies of protocol and sync are cleared while
-the core side is down and are refreshed by the first transfer after it.
+``client_type``. A LANE_CTRL write that changes the type in use reaches
+``rd_client_type`` on the eighth ``core_clk`` edge after the edge that
+takes the write's last word at ``cfg_req``, one edge after the access cycle
+(see the interface document, Register bus timing). The core-side copies of
+protocol and sync are cleared while the core side is down and are refreshed
+by the first transfer after it.
 
 Quad units
 ==========
@@ -1184,7 +1211,18 @@ down is delivered, and that the outputs are stable while valid and not ready.
        OVF_COUNT, INS_COUNT and DEL_COUNT read back exactly. Last, the fill
        is held at 8 for every read, where nothing may be repeated, and a
        change to 1GFC at a fill of 7 or 8 must show the EB running in the
-       first LANE_STATUS read after the LANE_CTRL write.
+       first LANE_STATUS read after the LANE_CTRL write. At the end of the
+       run every lane drains at ESCON twice more, and a change to 1GFC once
+       its fill steps down to 2, and then to 1 (or to the next step for a
+       lane that is late), sends the image 10 to 12 words back. LANE_STATUS
+       reads taken at set cycles after the write must show the lane in
+       acquisition one cycle before the restart given under Elastic
+       buffer, and its first 1GFC read in the first cycle ``rd_fill`` can
+       show it. Then each lane starts reading at a fill of 12 with its rx
+       clock stepped 5 ns an edge, so that its status transfers start on
+       every fourth edge. OVF_COUNT must show the overflow exactly when the
+       transfer two edges after the 18th write carries it, and not when a
+       transfer one edge after that write could.
    * - ``test=cold_start``
      - Each client type started cold, a forced 8GFC with a lane reset (no
        stale data, no underflow or overflow counted), a change from 4GFC to

@@ -2172,6 +2172,9 @@ module sitka_cfe_tb;
     #1000;
     exact_fill();
     scan_clock_traffic();
+    walk_back_restart();
+    overflow_write();
+    traffic_again();
   endtask
 
   // EXACT FILL
@@ -2336,6 +2339,269 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++) begin
       generator[lane].plan.delete();
       generator[lane].set_mode(GEN_FC_FRAMES);
+    end
+    force_all(FC8G);
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 1;
+    wait_running(16'hFFFF, 6000.0);
+    #1000;
+    for (int lane = 0; lane < 16; lane++)
+      stream_paused[lane] = 0;
+  endtask
+
+  // RESTART AFTER A WALK BACK
+  // The lanes drain at ESCON with their rx clocks stopped, as in the exact
+  // fill phase, each starting 150 ns after the one before. Once a lane's
+  // fill is seen to step down to 2 in the first drain, or to 1 in the
+  // second, a change to 1GFC re-centres its read pointer 10 or 11 words
+  // back and the image walks down to it. A lane that is late for that fill
+  // takes the next step. Two LANE_STATUS reads, timed from the cycle the
+  // LANE_CTRL write was taken at the port, must find the lane in
+  // acquisition in the cycle before the restart, and showing its first
+  // 1GFC read in the first cycle that read can show. The first read is
+  // queued behind the write, so that it is taken as soon as the write's
+  // response has gone.
+  localparam int TYPE_EDGES = 8;        // write taken to rd_client_type (the specification, Lane control)
+  localparam int RESTART_EDGES = 2;     // image arrived to rd_running (the specification, Elastic buffer)
+  localparam int FIRST_READ_EDGES = 21; // rd_running to a 1GFC read in rd_fill (the specification, Elastic buffer)
+  localparam int STATUS_EDGES = 6;      // read taken to the status it returns (the interface, Register bus timing)
+
+  task automatic next_cycle();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+  endtask
+
+  // Sends a lane register read whose last word is taken exactly at cycle at.
+  task automatic read_lane_at(int lane, int register, longint at, output logic [31:0] data);
+    do
+      next_cycle();
+    while (cycle < at - 2);
+    read_lane(lane, register, data);
+    if (request_done_cycle != at)
+      fail($sformatf("lane %0d register %0h read taken at cycle %0d, the bench aimed at %0d", lane, register,
+                     request_done_cycle, at));
+  endtask
+
+  // Writes LANE_CTRL, then reads LANE_STATUS with the read's word taken
+  // exactly the given number of cycles after the write's last word.
+  task automatic write_then_status(int lane, int client_type, int after, output longint written,
+                                   output logic [31:0] status);
+    logic [31:0] write_header = header(2'b10, next_tag, lane_address(lane, LANE_CTRL));
+    logic [31:0] read_header = header(2'b01, next_tag + 8'd1, lane_address(lane, LANE_STATUS));
+    cfg_word_t   response [$];
+    longint      start = cycle;
+    next_tag += 8'd2;
+    lane_force[lane] = client_type;
+    request_queue.push_back('{data: write_header, last: 1'b0});
+    request_queue.push_back('{data: 32'(client_type << 1), last: 1'b1});
+    do
+      next_cycle();
+    while (!cfg_outstanding);
+    written = request_done_cycle;
+    while (cycle < written + after - 2)
+      next_cycle();
+    request_queue.push_back('{data: read_header, last: 1'b1});
+    while (response.size() < 3 && cycle - start < 200) begin
+      next_cycle();
+      while (response_queue.size() > 0)
+        response.push_back(response_queue.pop_front());
+    end
+    if (response.size() != 3 || response[0].data != (write_header & 32'hC0FF_1FFF) || !response[0].last
+        || response[1].data != (read_header & 32'hC0FF_1FFF) || !response[2].last)
+      fail($sformatf("lane %0d: LANE_CTRL write and LANE_STATUS read back to back got %0d response words",
+                     lane, response.size()));
+    status = (response.size() == 3) ? response[2].data : 32'hDEAD_BEEF;
+    if (request_done_cycle != written + after)
+      fail($sformatf("lane %0d LANE_STATUS read taken %0d cycles after the LANE_CTRL write, the bench aimed at %0d",
+                     lane, request_done_cycle - written, after));
+  endtask
+
+  task automatic walk_back_restart();
+    real         base;
+    int          walk;
+    int          seen;
+    longint      written;
+    longint      restart;
+    logic [31:0] status;
+    for (int lane = 0; lane < 16; lane++) begin
+      stream_paused[lane] = 1;
+      scoreboard[lane].mark_break(1);
+      generator[lane].plan.delete();
+      generator[lane].set_mode(GEN_ESCON_STEADY);
+    end
+
+    // ESCON words through the whole rx path first, so that no FC unit is
+    // repeated, which would move the read pointer back during a drain
+    #200;
+    for (int lane = 0; lane < 16; lane++)
+      rx_running[lane] = 0;
+    #200;
+
+    for (int fill = 2; fill >= 1; fill--) begin
+      string walks = "";
+      force_all(ESCON);
+      feed(16'hFFFF, EB_DEPTH / 2 - 1);
+      #30;
+      base = now();
+      fork
+        for (int lane = 0; lane < 16; lane++) begin
+          #(base + 150.0 * lane - now());
+          feed(16'(1 << lane), 1);
+        end
+      join_none
+
+      // The fill steps down at most once every 100 ns, so a write sent on
+      // seeing a step lands on the level just seen. A lane seen below the
+      // target already waits for its next step.
+      #(base + 500.0 - now());
+      for (int lane = 0; lane < 16; lane++) begin
+        int last;
+        read_lane(lane, LANE_STATUS, status);
+        seen = int'(status[16:10]);
+        do begin
+          last = seen;
+          read_lane(lane, LANE_STATUS, status);
+          seen = int'(status[16:10]);
+        end while (status[6] && !(seen < last && seen <= fill));
+        if (!status[6]) begin
+          fail($sformatf("lane %0d LANE_STATUS %08h: not running while it drains", lane, status));
+          continue;
+        end
+        walk = EB_DEPTH / 2 - seen;
+        walks = {walks, $sformatf(" %0d", walk)};
+
+        restart = TYPE_EDGES + walk + RESTART_EDGES;
+        write_then_status(lane, FC1G, restart - STATUS_EDGES - 1, written, status);
+        if (status[6])
+          fail($sformatf("lane %0d LANE_STATUS %08h one cycle before reading may restart after a walk back of %0d words (write taken at cycle %0d)",
+                         lane, status, walk, written));
+
+        read_lane_at(lane, LANE_STATUS, written + restart + FIRST_READ_EDGES - STATUS_EDGES, status);
+        if (!status[6] || int'(status[4:2]) != FC1G || int'(status[16:10]) != EB_DEPTH / 2 - 1)
+          fail($sformatf("lane %0d LANE_STATUS %08h when the first 1GFC read after a walk back of %0d words must show: expected running at fill %0d",
+                         lane, status, walk, EB_DEPTH / 2 - 1));
+
+        // An rx clock stopped for a whole rate window takes the lane down.
+        feed(16'(1 << lane), 1);
+      end
+      $display("bench: restarts timed after walks back of%s words, lanes 0 to 15", walks);
+      #500;
+    end
+  endtask
+
+  // OVERFLOW AT AN EXACT WRITE
+  // With its rx clock stopped and then stepped 5 ns or more an edge, a lane
+  // starts a status transfer on every fourth edge, and an overflow flagged
+  // on a write is carried by the first transfer that starts two or more
+  // edges later. Each lane starts reading at ESCON at a fill of 12, and
+  // the 18th write after the one that started it must be flagged. A first
+  // pass finds each lane's transfer edges from the edge at which its flag
+  // arrives. Extra words before each later pass then place a transfer start
+  // exactly two edges after that write, where a flag one write late would
+  // miss it, or exactly one edge after, where a flag one write early would
+  // be carried. An image that stepped past a level target and back would
+  // be seen one word ahead by the rx side on every other core cycle only,
+  // so the late pass runs twice with the sampling edge moved by 1 ns.
+  localparam int OVERFLOW_WRITE = EB_DEPTH / 2 + 6;   // writes after the start (the specification, Elastic buffer)
+  localparam int TRANSFER_EDGES = 4;                  // status transfer period (the specification, Lane control)
+  localparam int CARRY_EDGES = 2;                     // flagged write to a transfer that carries it (the specification, Lane control)
+  localparam real STEP_NS = 5.0;
+
+  // From a resync or an underflow to reading at a fill of 12, with the
+  // given extra words first, and on to the write before the flagged one.
+  // The flagged write is then EB_DEPTH + OVERFLOW_WRITE edges after the
+  // extra words.
+  task automatic overflow_start(int extra [16]);
+    for (int lane = 0; lane < 16; lane++)
+      if (extra[lane] > 0)
+        feed(16'(1 << lane), extra[lane]);
+    feed(16'hFFFF, EB_DEPTH / 2);
+    force_all(FC8G);
+    #200;
+    force_all(ESCON);
+    feed(16'hFFFF, EB_DEPTH / 2 - 1);
+    #30;
+    feed(16'hFFFF, 1);
+    #15;
+    feed(16'hFFFF, OVERFLOW_WRITE - 1);
+  endtask
+
+  task automatic read_overflows(int expected, string when);
+    logic [31:0] count;
+    #10;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, OVF_COUNT, count);
+      if (int'(count) != expected)
+        fail($sformatf("lane %0d OVF_COUNT %0d %s, expected %0d", lane, count, when, expected));
+    end
+  endtask
+
+  task automatic overflow_write();
+    real         saved_period [16];
+    int          arrival [16];
+    int          extra [16] = '{default: 0};
+    bit [15:0]   waiting = 16'hFFFF;
+    logic [31:0] count;
+    for (int lane = 0; lane < 16; lane++) begin
+      saved_period[lane] = rx_period[lane];
+      rx_period[lane] = STEP_NS;
+      read_lane(lane, OVF_COUNT, count);
+    end
+
+    // transfer edges
+    overflow_start(extra);
+    read_overflows(0, "with the fill at 29 after a start at 12");
+    for (int step = 0; step < CARRY_EDGES + TRANSFER_EDGES && waiting != 0; step++) begin
+      feed(16'hFFFF, 1);
+      #10;
+      for (int lane = 0; lane < 16; lane++)
+        if (waiting[lane]) begin
+          read_lane(lane, OVF_COUNT, count);
+          if (count != 0) begin
+            arrival[lane] = rx_rises[lane];
+            waiting[lane] = 0;
+          end
+        end
+    end
+    if (waiting != 0)
+      fail($sformatf("lanes %04h flagged no overflow at a fill of 29 and %0d words more", waiting,
+                     CARRY_EDGES + TRANSFER_EDGES));
+
+    // a flag one write late misses the transfer two edges after the write
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        int flagged = rx_rises[lane] + EB_DEPTH + OVERFLOW_WRITE;
+        extra[lane] = ((arrival[lane] - flagged - CARRY_EDGES) % TRANSFER_EDGES + TRANSFER_EDGES) % TRANSFER_EDGES;
+        // 1 ns later by the edge that samples the image for the flagged write
+        rx_period[lane] = STEP_NS + ((lane + pass) % 2) / real'(OVERFLOW_WRITE - 4);
+      end
+      overflow_start(extra);
+      feed(16'hFFFF, CARRY_EDGES);
+      read_overflows(0, "one edge before the transfer that must carry the flag");
+      feed(16'hFFFF, 1);
+      read_overflows(1, $sformatf("after the transfer that starts %0d edges after the flagged write", CARRY_EDGES));
+    end
+
+    // a flag one write early is carried by the transfer one edge after
+    for (int lane = 0; lane < 16; lane++) begin
+      int flagged = rx_rises[lane] + EB_DEPTH + OVERFLOW_WRITE;
+      extra[lane] = ((arrival[lane] - flagged - CARRY_EDGES + 1) % TRANSFER_EDGES + TRANSFER_EDGES) % TRANSFER_EDGES;
+      rx_period[lane] = STEP_NS;
+    end
+    overflow_start(extra);
+    feed(16'hFFFF, CARRY_EDGES);
+    read_overflows(0, "after the transfer that starts one edge after the flagged write");
+    feed(16'hFFFF, TRANSFER_EDGES);
+    read_overflows(1, "after the next transfer");
+
+    for (int lane = 0; lane < 16; lane++)
+      rx_period[lane] = saved_period[lane];
+  endtask
+
+  task automatic traffic_again();
+    for (int lane = 0; lane < 16; lane++) begin
+      generator[lane].plan.delete();
+      generator[lane].set_mode(GEN_FC_FILL);
     end
     force_all(FC8G);
     for (int lane = 0; lane < 16; lane++)
@@ -3019,6 +3285,7 @@ module sitka_cfe_tb;
       "config_link": limit_ns = 150000.0;
       "resets": limit_ns = 90000.0;
       "line_errors": limit_ns = 90000.0;
+      "egress_backpressure": limit_ns = 80000.0;
       default: limit_ns = 60000.0;
     endcase
     fork
