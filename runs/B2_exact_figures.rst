@@ -82,6 +82,13 @@ run                           before          after
 ``test=line_errors``          4.4 to 4.8 s    4.5 to 5.8 s
 ============================  ==============  ==============
 
+Sign-off's own bench check on the committed bench (``signoff run
+signoff/sitka_cfe.toml --only design,bench,mutants --seed 4 -j 3``) passed::
+
+  PASS  bench        32 of 32 items passed, 1831 s
+          note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+
+The runs took 41 s on dcfddcb as well.
 ``test=egress_backpressure`` now simulates 70 us instead of 52 us, and its
 watchdog rose from 60 us to 80 us. ``test=line_errors`` is unchanged in
 behaviour. The other ten runs were timed once each before and after and
@@ -90,8 +97,7 @@ moved by up to 1 s either way with the machine's load.
 Not checked
 -----------
 
-The draws of sign-off's mutants check were not run on this bench. The
-restart check sees the ``image_down`` mutant only at walks where its image
+The restart check sees the ``image_down`` mutant only at walks where its image
 arrives off time, so a lane whose two walks both fall on such positions
 (lane 13 here) does not see it. The access cycle (edge 6) and the type's
 arrival (edge 8) are checked only together, through the restart reads.
