@@ -88,7 +88,17 @@ signoff/sitka_cfe.toml --only design,bench,mutants --seed 4 -j 3``) passed::
   PASS  bench        32 of 32 items passed, 1831 s
           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
 
-The runs took 41 s on dcfddcb as well.
+Sign-off reported 41 s to 42 s for the runs on dcfddcb. The same run's
+draw of seed 4 now catches 30 of 30 and 19 of 20 in control (18 of 20 on
+dcfddcb). Control mutant 104, the ``image_gray`` step condition in lane 10,
+fails the overflow check::
+
+  BENCH FAIL 65680.600 ns: lane 10 OVF_COUNT 0 after the transfer that starts 2 edges after the flagged write, expected 1
+  PASS  mutants      2 of 2 items passed, 2614 s
+          note: survivor 106 (control): rtl/cfe_lane.sv:408: u_quad_0.gen_lane[3].u_lane.core_down stuck at 0 in '!core_down', in the logic of u_quad_0.gen_lane[3].u_lane.config_start
+
+Control mutant 106 (a configuration transfer started while the lane is
+down) is still open. The other draws were not run on this bench.
 ``test=egress_backpressure`` now simulates 70 us instead of 52 us, and its
 watchdog rose from 60 us to 80 us. ``test=line_errors`` is unchanged in
 behaviour. The other ten runs were timed once each before and after and
