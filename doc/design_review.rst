@@ -362,3 +362,65 @@ to fail on the fault it targets, or with the reason why none can exist.
        hand-off carries the sequential libraries as sign-off reads them.
      - ``check-handoff-sdc`` (plain ``sta``, slack within 1 ps of
        sign-off's), and its self-test with a 900 ps ``core_clk``
+   * - C5
+     - moderate
+     - Top survivor 3 (``image_down`` bit 2 inverted) moves only the cycle
+       at which reading restarts after the pointer image walks back at a
+       rate change. The specification gave neither the latency from a
+       LANE_CTRL write to the type at the buffer nor the restart time, so
+       the bench could not time the restart.
+     - The interface gives the register access edge, and the specification
+       gives the type's arrival at the buffer (edge 8 after the request's
+       last word) and the restart (edge k + 2 after the type changes, for a
+       walk of k words). The bench drains every lane at ESCON with its
+       ``rx_clk`` stopped, forces 1GFC to make walks of 10 to 12 words, and
+       reads LANE_STATUS in the cycle before and at the predicted restart.
+     - ``test=egress_backpressure``, which fails on the mutant on 15 of 16
+       lanes (lane 13 walks where the mutant restarts on time)
+   * - C6
+     - moderate
+     - Control survivors of seeds 3 and 4 (the ``image_gray`` step
+       condition stuck at 1) flag an overflow one write late, which the
+       specification bounded only to within two status transfers.
+     - The specification gives the exact write (from a fill of ``D``/2, the
+       18th write after reading starts, which takes the fill from 29 to
+       30) and when a status transfer carries the flag. The bench places a
+       transfer 2 edges after that write, where a late flag is missed, and
+       1 edge after, where an early one would be counted.
+     - ``test=egress_backpressure``, which fails on the mutant (31 of 32
+       late passes); the seed-4 draw now catches control 104
+   * - C7
+     - minor
+     - The loss-of-sync check of ``test=line_errors`` placed the cut Idle by
+       the aligner's latency as built, not by a stated figure.
+     - The specification, Capture and comma alignment, gives the latency
+       (``sync`` falls on the 6th ``rx_clk`` edge counted from the one that
+       samples the fourth bad word, and the word after the next is the
+       first dropped). The bench takes ``LOSS_WORDS`` from there.
+     - ``test=line_errors``, which still fails on the seed-5 mutant it was
+       built for
+   * - C8
+     - serious
+     - A bounded check of the lane from a random power-up state found the
+       core side leaving DOWN one edge after an 8-cycle core reset, before
+       a slow ``rx_clk`` had reset the rx side. ``seen`` came from a random
+       synchronizer state, and one status transfer of random counts was
+       captured (CV_COUNT read ``00F2``).
+     - The rx side clears only on its own clock, so no core-side logic can
+       know its state before its first edges. The specification, Minimum
+       reset lengths, and the integration notes now require ``core_rst_n``
+       to stay low until every ``rx_clk_n`` has run 8 cycles with its rx
+       reset low at power-up. The lane proofs assume it.
+     - ``mutant_lane`` bounded check (``runs/E1_mutant_proofs.rst``)
+   * - C9
+     - minor
+     - Survivors read as equivalent had only a written reading.
+     - SymbiYosys miters of the unit against its mutated copy: quad 22 and
+       top control 110 proven equivalent, top 9 and seed-3 11 proven to
+       keep every lane served within 4 cycles (order of service differs,
+       so not equivalent), seed-3 27 proven equivalent for every pointer
+       below the depth of 24. Seed-2 20 and 24 and the ``image_gray``
+       mutant are bounded to 40 steps only, which is short of a buffer
+       restart, and stay readings. Every miter fails on its bad input.
+     - ``make formal-mutants`` and ``make formal-mutants-damaged``
+       (``runs/E1_mutant_proofs.rst``)
