@@ -810,12 +810,20 @@ How many that is depends on the egress:
   five cycles after ``rx_rst_n_n`` falls (under 8 ns at 8GFC, even 20% slow).
   The block taken two before the last one has therefore left before the
   reset starts, and at most two blocks of the lane leave after it.
-* While ``eg_ready`` is 0 the blocks wait in the egress (8 blocks, its
-  credits) and in the quad buffer (up to 32 per client), and they all leave
-  once ``eg_ready`` returns to 1. Under a stall longer than the reset they
-  are the egress's 8 blocks and the client's BUF_LEVEL_n, read after the
-  fifth edge plus three cycles, when the last block taken has reached the
-  buffer.
+* While ``eg_ready`` is 0 nothing leaves, and every block of the lane not
+  yet out when it fell, or taken after, waits in the egress or the quad
+  buffer until ``eg_ready`` returns to 1. The egress holds up to 8 blocks
+  (its credits), those it held when the stall began and then the first ones
+  the calendar serves. The buffer holds the rest, up to 32 per client. If
+  ``eg_ready`` stays 0 until BUF_LEVEL_n is read at least three cycles after
+  the fifth edge, when the last block taken has reached the buffer, exactly
+  the client's blocks in the egress and BUF_LEVEL_n leave after the reset.
+  With no other client delivering, the egress is full of the client's
+  blocks once BUF_LEVEL_n has been above 0 for 20 cycles (the calendar
+  offers a slot once in 16 cycles and the read takes 4), and the count is
+  then 8 + BUF_LEVEL_n. With BUF_LEVEL_n at 0 it is the client's share of
+  the egress, 0 to 8, which no register shows, and a lane that handed no
+  block since the stall began leaves none.
 * Otherwise the bound is the storage behind the assembler, 41 blocks (one
   in the arbiter and pipeline, 32 in the buffer, 8 in the egress).
 

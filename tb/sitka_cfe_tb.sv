@@ -1759,18 +1759,26 @@ module sitka_cfe_tb;
 
   // BLOCKS LEFT AFTER AN RX RESET
   // Frames with the shortest gap leave no block of fill alone, so every
-  // block tells which side of the reset it came from. With eg_ready at 1 the count is checked against the settled bound. Behind
-  // eg_ready at 0 the egress holds 8 blocks of lane 0 and its buffer holds
-  // BUF_LEVEL_0, read after the last block the arbiter can take has reached
-  // the buffer. Exactly those must leave before the first block sent after
-  // the release.
+  // block tells which side of the reset it came from. With eg_ready at 1 the
+  // count is checked against the settled bound. Behind eg_ready at 0 the
+  // egress holds 8 blocks of lane 0 once its buffer holds any, and the
+  // buffer holds BUF_LEVEL_0, read after the last block the arbiter can take
+  // has reached it. Exactly those must leave before the first block sent
+  // after the release.
+  //
+  // On full-size frames lane 0 wrote nothing to its EB for over 3 us after
+  // an rx reset, so the steps and the stall never saw a block of it. Each
+  // step now waits for its first block after the release, and the frames
+  // are kept to 400 bytes to make that wait short.
   task automatic drain_sweep();
     logic [31:0] level;
     int expected;
     real start;
+    generator[0].frame_max = 400;
     for (int step = 0; step < 8; step++) begin
       #(2.35 * step + 5.0);
       rx_reset(0);
+      wait_delivering(0, 4000.0);
       #400;
     end
 
@@ -1779,6 +1787,8 @@ module sitka_cfe_tb;
     rx_reset_after(0, 0.0);
     #12;
     cfg_read(REG_LEVEL, level);
+    if (level[5:0] == 0)
+      fail("client 0: no block buffered behind eg_ready 0 at its rx reset, so the egress content is unknown");
     expected = 8 + int'(level[5:0]);
     drain_allowed[0] = expected;
     while (reset_pending[0] != 0)
@@ -1794,6 +1804,15 @@ module sitka_cfe_tb;
       fail($sformatf("client 0: %0d blocks from before the reset left egress after it, expected %0d (8 in the egress, %0d buffered)%s",
                      drain_seen[0], expected, level[5:0], drain_open[0] ? ", and no block from after it came" : ""));
     #200;
+  endtask
+
+  // The first block sent after the latest release has left egress
+  task automatic wait_delivering(int lane, real timeout_ns);
+    real start = now();
+    while (drain_open[lane] && now() - start < timeout_ns)
+      #20;
+    if (drain_open[lane])
+      fail($sformatf("client %0d delivered no block sent after its reset within %0.0f ns", lane, timeout_ns));
   endtask
 
   // CONFIGURATION ACROSS AN RX RESET
