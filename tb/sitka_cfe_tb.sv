@@ -1773,7 +1773,6 @@ module sitka_cfe_tb;
   task automatic drain_sweep();
     logic [31:0] level;
     int expected;
-    real start;
     generator[0].frame_max = 400;
     for (int step = 0; step < 8; step++) begin
       #(2.35 * step + 5.0);
@@ -1782,8 +1781,16 @@ module sitka_cfe_tb;
       #400;
     end
 
+    // A block of fill alone that fits the stream after the release is not
+    // counted, which would also drop such blocks from before it. The line
+    // therefore carries data words without commas from the reset on, so the
+    // lane cannot regain sync and nothing sent after the release matches
+    // fill. Client 0's slot comes once in 16 cycles, so the 41 blocks that
+    // can wait leave within 700 ns.
     eg_ready_percent = 0;
     #300;
+    generator[0].plan.delete();
+    generator[0].plain_data = 1;
     rx_reset_after(0, 0.0);
     #12;
     cfg_read(REG_LEVEL, level);
@@ -1795,14 +1802,14 @@ module sitka_cfe_tb;
       #10;
     #300;
     eg_ready_percent = 100;
-    start = now();
-    while (drain_open[0] && now() - start < 3000.0)
-      #20;
+    #700;
     $display("bench: client 0 reset behind eg_ready 0 with %0d blocks buffered, %0d from before it left afterwards",
              level[5:0], drain_seen[0]);
-    if (drain_open[0] || drain_seen[0] != expected)
+    if (!drain_open[0] || drain_seen[0] != expected)
       fail($sformatf("client 0: %0d blocks from before the reset left egress after it, expected %0d (8 in the egress, %0d buffered)%s",
-                     drain_seen[0], expected, level[5:0], drain_open[0] ? ", and no block from after it came" : ""));
+                     drain_seen[0], expected, level[5:0], drain_open[0] ? "" : ", and a block sent after the release came"));
+    generator[0].plain_data = 0;
+    wait_delivering(0, 4000.0);
     #200;
   endtask
 
