@@ -1758,8 +1758,8 @@ module sitka_cfe_tb;
   endtask
 
   // BLOCKS LEFT AFTER AN RX RESET
-  // Frames with the shortest gap leave no block of fill alone, so every
-  // block tells which side of the reset it came from. With eg_ready at 1 the
+  // Frames with the shortest gap leave few blocks of fill alone, so nearly
+  // every block tells which side of the reset it came from. With eg_ready at 1 the
   // count is checked against the settled bound. Behind eg_ready at 0 the
   // egress holds 8 blocks of lane 0 once its buffer holds any, and the
   // buffer holds BUF_LEVEL_0, read after the last block the arbiter can take
