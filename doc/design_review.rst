@@ -424,3 +424,45 @@ to fail on the fault it targets, or with the reason why none can exist.
        restart, and stay readings. Every miter fails on its bad input.
      - ``make formal-mutants`` and ``make formal-mutants-damaged``
        (``runs/E1_mutant_proofs.rst``)
+   * - C10
+     - moderate
+     - The bench accepted any block that was on its way when an rx reset
+       started for 2 us after it. Stale data from a lane that had delivered
+       nothing yet was caught only after that window, and under
+       back-pressure old blocks can leave much later.
+     - The specification, Blocks in flight at a lane reset, gives which
+       blocks may still leave (those the arbiter took up to the fifth
+       ``core_clk`` edge after the first ``rx_clk`` edge of the reset) and
+       how many: at most 2 with ``eg_ready`` at 1, exactly the client's
+       egress share plus BUF_LEVEL_n when ``eg_ready`` is held at 0. The
+       bench counts them after every reset of every run, and
+       ``test=resets`` ends with a drain sweep that checks the exact count
+       behind a stalled egress.
+     - every run, and ``test=resets``; a copy of the RTL with ``rx_down``
+       reaching the core side 48 cycles late fails (19 blocks against 17,
+       and a third block where 2 may leave)
+   * - C11
+     - minor
+     - Seed-4 control 106 (``config_start`` with ``!core_down`` stuck at 1)
+       survives, including the LANE_CTRL sweep of C1.
+     - No check can see it at the ports, by this reading: ``core_clear``
+       equals ``core_down & core_seen``, so the mutant differs only in DOWN
+       cycles before ``seen``. A transfer it starts there toggles
+       ``config_req`` at least one cycle after ``core_down`` rose, and both
+       cross through three-stage ``cfe_sync`` on ``rx_clk``, so the rx side
+       is already held clear (``rx_clear``) when the toggle arrives.
+       ``core_clear`` holds ``config_req`` at 0 from ``seen`` to the
+       release, so nothing stale is taken afterwards. Argued, not proven.
+     - ``test=resets`` LANE_CTRL sweep passes on the mutant; the lane
+       miter of ``runs/E1_mutant_proofs.rst`` did not decide it
+   * - C12
+     - minor
+     - Sign-off asks for the twelve runs to take under 40 s together, since
+       gate simulation and mutants repeat them. They took 41 s before this
+       review and 48.9 s after its checks (measured one run to a core).
+     - Not met, and listed. The new checks sit in directed phases at the
+       ends of runs, and cutting the random stretches that come before
+       them would lose mutants that only those stretches catch (seen once
+       in ``test=ordered_sets``). The cost lies mostly in Verilator's
+       scheduling of the sixteen lane clocks, not in the checks.
+     - sign-off's ``bench`` note (``rtl_simulation_s``)
