@@ -463,6 +463,7 @@ to fail on the fault it targets, or with the reason why none can exist.
      - Not met, and listed. The new checks sit in directed phases at the
        ends of runs, and cutting the random stretches that come before
        them would lose mutants that only those stretches catch (seen once
-       in ``test=ordered_sets``). The cost lies mostly in Verilator's
-       scheduling of the sixteen lane clocks, not in the checks.
+       in ``test=ordered_sets``). A perf profile of ``test=ordered_sets``
+       spent about a third of its time in Verilator's scheduling of timed
+       waits and triggers, which no check adds to.
      - sign-off's ``bench`` note (``rtl_simulation_s``)
