@@ -113,6 +113,21 @@ module mutant_lane_miter (
     if (!rx_started || (rx_reset_run != 4'd0 && rx_reset_run < 4'd8)) assume (!rx_rst_n);
   end
 
+  // POWER-UP
+  // The specification, Minimum reset lengths: at power-up core_rst is held
+  // until the rx side has taken 8 rx edges with rx_rst_n low.
+  logic rx_powered = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n && rx_reset_run == 4'd7) rx_powered <= 1'b1;
+  end
+
+`ifndef NO_POWER_UP_RULE
+  always_comb begin
+    if (!rx_powered) assume (core_rst);
+  end
+`endif
+
   // REGISTER ACCESS
   // The quad's register unit clears reg_read and reg_write on the core_rst
   // edge, so the lane sees no access in a cycle after core_rst was sampled.
@@ -125,13 +140,43 @@ module mutant_lane_miter (
   `include "lemmas.svh"
 `endif
 
+  // HANDSHAKE
+  // After power-up no status is captured in a cycle after a sampled core
+  // reset. Either core_down blocks the capture, or the core side is in WAIT
+  // (or in the one RUN cycle that ends it), where both status toggles are
+  // still cleared. The rx side toggles status_req no earlier than one rx edge
+  // after rx_reset falls, so its copy reaches the core side after WAIT has
+  // ended. These facts concern the gold copy alone. The task handshake proves
+  // them on their own, and the miter of top control 110 then assumes them.
+`ifdef HANDSHAKE_ONLY
+  `define HANDSHAKE_FACT assert
+`else
+  `define HANDSHAKE_FACT assume
+`endif
+`ifdef HANDSHAKE_FACTS
+  always_comb begin
+    if (rx_powered && core_reset_run != 4'd0) `HANDSHAKE_FACT (!gold.status_capture);
+    if (rx_powered && gold.core_wait) begin
+      `HANDSHAKE_FACT (!gold.core_down);
+      `HANDSHAKE_FACT (!gold.status_ack);
+      `HANDSHAKE_FACT (!gold.status_req_core && !gold.u_status_req_sync.stage_2);
+      if (gold.u_status_req_sync.stage_1) `HANDSHAKE_FACT (!gold.rx_reset_core && !gold.u_rx_reset_sync.stage_2);
+      if (gold.status_req) `HANDSHAKE_FACT (!gold.u_rx_reset_sync.stage_2);
+    end
+  end
+`endif
+
   // LOS_COUNT during a core reset: the mutant loads los_step, which is 0
-  // from the second edge of the reset because core_down blocks the capture.
+  // from the second edge of the reset. The power-up reset starts from any
+  // handshake state, but within four rx edges rx_down has crossed and holds
+  // the core side in DOWN, and the copies agree two rx edges later.
 `ifdef LEMMAS_110
   always_comb begin
-    if (core_reset_run != 4'd0) assert (gold.core_down);
-    if (core_reset_run >= 4'd2) assert (gold.los_step == 8'd0);
-    if (core_reset_run == 4'd0 || core_reset_run >= 4'd3) assert (gold.counter[2] == mutant.counter[2]);
+    if (!rx_powered && rx_reset_run >= 4'd4) assert (gold.core_down && !gold.core_wait);
+    if (!rx_powered && rx_reset_run >= 4'd5) assert (gold.los_step == 8'd0);
+    if (!rx_powered && rx_reset_run >= 4'd6) assert (gold.counter[2] == mutant.counter[2]);
+    if (rx_powered && core_reset_run >= 4'd2) assert (gold.los_step == 8'd0);
+    if (rx_powered && (core_reset_run == 4'd0 || core_reset_run >= 4'd3)) assert (gold.counter[2] == mutant.counter[2]);
   end
 `endif
 
@@ -166,11 +211,20 @@ module mutant_lane_miter (
   // COMPARED SIGNALS
   // Lane outputs, and for a change in the configuration sender, the two
   // registers through which it reaches the rest of the lane.
+`ifndef HANDSHAKE_ONLY
   always_comb begin
     assert (gold_reg_rdata == mutant_reg_rdata);
     assert (gold_block_valid == mutant_block_valid);
     assert (gold_block_data == mutant_block_data);
   end
+`endif
+
+  // A change in the status sender reaches the buffer through resync.
+`ifdef COMPARE_RESYNC
+  always_comb begin
+    if (rx_powered) assert (gold.resync == mutant.resync);
+  end
+`endif
 
   // The configuration toggles can differ only at power-up, before the rx side
   // has seen core_down through a flushed synchronizer, that is for four rx
