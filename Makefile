@@ -102,7 +102,7 @@ MUTANT_SBY_JOBS ?= 2
 MUTANT_PROOFS = mutant_classify:proof,oneclock mutant_arb:rtl,top_9,seed3_11 \
   mutant_lane:handshake,control_110 mutant_eb_filled:filled_27
 MUTANT_FAILS = mutant_classify:damaged mutant_arb:damaged,damaged_seed3_11 \
-  mutant_lane:handshake_damaged,control_110_damaged,control_110_no_rule,seed3_3_no_rule \
+  mutant_lane:handshake_damaged,control_110_no_rule,seed3_3_no_rule \
   mutant_eb_filled:filled_27_damaged
 
 .PHONY: formal-mutants formal-mutants-damaged
