@@ -7,6 +7,7 @@ seed3_3
 seed3_3_damaged
 control_106
 control_106_damaged
+control_106_bounded
 control_104
 seed3_3_bounded
 seed3_3_no_rule
@@ -32,6 +33,9 @@ control_110_no_rule: depth 200
 multiclock on
 seed3_3: timeout 600
 control_106: timeout 600
+control_106_bounded: mode bmc
+control_106_bounded: depth 200
+control_106_bounded: timeout 480
 control_104: timeout 600
 seed3_3_bounded: timeout 600
 
@@ -47,6 +51,7 @@ control_110_damaged: abc pdr
 seed3_3: abc pdr
 seed3_3_damaged: abc pdr
 control_106: abc pdr
+control_106_bounded: abc bmc3
 control_106_damaged: abc pdr
 
 [script]
@@ -60,6 +65,7 @@ seed3_3_bounded: exec -- python3 mutants.py seed3_3 cfe_lane.sv mutant.sv
 seed3_3_no_rule: exec -- python3 mutants.py seed3_3 cfe_lane.sv mutant.sv
 seed3_3_damaged: exec -- python3 mutants.py seed3_3 cfe_lane.sv mutant.sv
 control_106: exec -- python3 mutants.py seed4_control_106 cfe_lane.sv mutant.sv
+control_106_bounded: exec -- python3 mutants.py seed4_control_106 cfe_lane.sv mutant.sv
 control_106_damaged: exec -- python3 mutants.py seed4_control_106_damaged cfe_lane.sv mutant.sv
 control_104: exec -- python3 mutants.py quad_control_104 cfe_lane.sv mutant.sv
 read_verilog -formal formal_equal.v
@@ -73,6 +79,7 @@ seed3_3_bounded: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D LEMMAS_3 cfe_sync.sv 
 seed3_3_no_rule: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D LEMMAS_3 -D NO_POWER_UP_RULE cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 seed3_3_damaged: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D LEMMAS_3 -D FREE_CLOCKS cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 control_106: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D CONFIG_BOUNDARY cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
+control_106_bounded: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D CONFIG_BOUNDARY cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 control_106_damaged: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D CONFIG_BOUNDARY cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 control_104: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D COMPARE_RESYNC cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 proc
@@ -90,6 +97,7 @@ seed3_3_bounded: exec -- python3 init_equal.py registers.json mutant_lane_miter 
 seed3_3_no_rule: exec -- python3 init_equal.py registers.json mutant_lane_miter init_equal.svh --lemmas lemmas.svh --changed '^status_cv$' --changed '^cv_step$' --changed '^counter\[0\]$' --changed '^reg_rdata$'
 seed3_3_damaged: exec -- python3 init_equal.py registers.json mutant_lane_miter init_equal.svh --lemmas lemmas.svh --changed '^status_cv$' --changed '^cv_step$' --changed '^counter\[0\]$' --changed '^reg_rdata$'
 control_106: exec -- python3 init_equal.py registers.json mutant_lane_miter init_equal.svh --lemmas lemmas.svh --changed '^config_req$' --changed '^config_type$' --changed '^u_config_req_sync\.' --changed '^config_req_rx$' --changed '^config_ack' --changed '^u_config_ack_sync\.' --changed '^forced_type_rx$'
+control_106_bounded: exec -- python3 init_equal.py registers.json mutant_lane_miter init_equal.svh --lemmas lemmas.svh --changed '^config_req$' --changed '^config_type$' --changed '^u_config_req_sync\.' --changed '^config_req_rx$' --changed '^config_ack' --changed '^u_config_ack_sync\.' --changed '^forced_type_rx$'
 control_106_damaged: exec -- python3 init_equal.py registers.json mutant_lane_miter init_equal.svh --lemmas lemmas.svh --changed '^config_req$' --changed '^config_type$' --changed '^u_config_req_sync\.' --changed '^config_req_rx$' --changed '^config_ack' --changed '^u_config_ack_sync\.' --changed '^forced_type_rx$'
 control_104: exec -- python3 init_equal.py registers.json mutant_lane_miter init_equal.svh
 design -reset
@@ -111,6 +119,7 @@ seed3_3_no_rule: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D INIT_EQUAL -D LEMMAS 
 # rx and core clocks in any order
 seed3_3_damaged: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D INIT_EQUAL -D LEMMAS -D LEMMAS_3 -D FREE_CLOCKS cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 control_106: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D INIT_EQUAL -D LEMMAS -D HANDSHAKE_FACTS -D CONFIG_BOUNDARY cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
+control_106_bounded: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D INIT_EQUAL -D LEMMAS -D HANDSHAKE_FACTS -D CONFIG_BOUNDARY cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 # config_start stuck at 1
 control_106_damaged: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D INIT_EQUAL -D LEMMAS -D CONFIG_BOUNDARY cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter
 control_104: read_slang -G EB_DEPTH=24 -D CUT_UNITS -D INIT_EQUAL -D COMPARE_RESYNC cfe_sync.sv cfe_comma_align.sv cfe_dec8b10b.sv cfe_classify.sv cfe_rate_adapt.sv cfe_elastic_buf.sv cfe_block_asm.sv cfe_lane.sv mutant.sv mutant_lane_miter.sv --top mutant_lane_miter

@@ -206,6 +206,17 @@ module mutant_lane_miter (
     if (rx_flushed) assert (!gold.cv_total[7]);
     if (status_clean) assert (!gold.status_cv[7] && gold.status_cv == mutant.status_cv);
   end
+
+  // Power-up and the first transfer. A capture during the power-up reset can
+  // take a random status_cv, but the core side is in DOWN from the fourth rx
+  // edge on, and after power-up nothing is captured before the first clean
+  // transfer.
+  always_comb begin
+    if (!rx_powered && rx_reset_run >= 4'd4) assert (gold.core_down && !gold.core_wait);
+    if (rx_powered || rx_reset_run >= 4'd5) assert (gold.cv_step == mutant.cv_step);
+    if (rx_powered) assert (gold.counter[0] == mutant.counter[0]);
+    if (rx_powered && !status_clean) assert (!gold.status_capture);
+  end
 `endif
 
   // COMPARED SIGNALS
