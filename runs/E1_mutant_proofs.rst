@@ -138,12 +138,13 @@ Results
 All runs are on the RTL of commit c7dd246 (rtl/ unchanged up to this
 record), except the buffer runs, which were made on d0252cc.
 ``cfe_elastic_buf.sv`` has not changed since. Proofs and damaged inputs are
-from ``taskset -c 6 make formal-mutants BUILD=build/fm MUTANT_SBY_JOBS=1``
-(2 min 36 s, every task PASS) and ``make formal-mutants-damaged`` with the
-same settings (2 min 18 s, every task FAIL). Tasks of one file share the one
-job, so a task's time includes waiting for it, and top control 110 took
-62 s alone. The other lane runs were made by hand with ``sby -j 1`` on one
-core, each stopped by a time-out of 600 s.
+from ``taskset -c 6 make formal-mutants BUILD=build/fm2 MUTANT_SBY_JOBS=1``
+(2 min 13 s, every task PASS) and ``make formal-mutants-damaged`` with the
+same settings (2 min 32 s, every task FAIL, make exit 0), on the tree of
+this record. Tasks of one file share the one job, so a task's time
+includes waiting for it, and top control 110 took 62 s alone. The other
+lane runs were made by hand with ``sby -j 1`` on one core, each stopped by
+its time-out.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +161,8 @@ core, each stopped by a time-out of 600 s.
        shared
      - core_rst at the first core edge, clocks free
      - abc pdr
-     - PROVEN equivalent, all five outputs (also with one clock)
-     - 18 s
+     - PROVEN equivalent, all five outputs (also with one clock, 17 s)
+     - 15 s
    * - quad control 104
      - cfe_lane, units cut, resync compared
      - all lane assumptions
@@ -173,19 +174,19 @@ core, each stopped by a time-out of 600 s.
      - rst at the first edge, blocks of one lane at least 18 cycles apart
      - abc pdr
      - PROVEN property, not equivalence (see below)
-     - 6 s
+     - 5 s
    * - top control 110
      - cfe_lane, units cut
      - all lane assumptions, handshake facts
      - abc pdr
      - PROVEN equivalent: reg_rdata, block_valid, block_data
-     - 62 s
+     - 107 s
    * - handshake facts
      - cfe_lane alone, units cut
      - all lane assumptions
      - abc pdr
      - PROVEN
-     - 47 s
+     - 34 s
    * - seed 2, 20
      - cfe_elastic_buf
      - handshake, clock ratio, compared from the first release
@@ -212,7 +213,7 @@ core, each stopped by a time-out of 600 s.
      - as top 9
      - abc pdr
      - PROVEN property, not equivalence (see below)
-     - 7 s
+     - 5 s
    * - seed 3, 27
      - the buffer's distance function, both copies
      - pointer indices below 24
@@ -298,10 +299,10 @@ proof              bad input                                       failed assert
 =================  ==============================================  =============================  ====
 quad 22            no reset at the start, lemmas off               client_type, step 3            2 s
 top 9              blocks of one lane back to back                 lane waits over 3, step 7      4 s
-seed 3 11          blocks of one lane back to back                 lane waits over 3, step 10     4 s
-handshake facts    rx and core clocks in any order                 WAIT facts, step 15            29 s
-top control 110    no power-up rule, lemmas off                    reg_rdata, step 19             83 s
-seed 3 3           no power-up rule (the earlier finding)          reg_rdata, step 19             129 s
+seed 3 11          blocks of one lane back to back                 lane waits over 3, step 9      4 s
+handshake facts    rx and core clocks in any order                 WAIT facts, step 15            40 s
+top control 110    no power-up rule, lemmas off                    reg_rdata, step 19             94 s
+seed 3 3           no power-up rule (the earlier finding)          reg_rdata, step 19             142 s
 seed 3 27          depth 25 (legal, not built)                     filled comparison              0 s
 =================  ==============================================  =============================  ====
 
@@ -370,6 +371,9 @@ Not done
   readings are not settled by these runs.
 * Seed 3 27 is proven for the comparison only, with the pointer range
   taken from the one-clock pointer proof.
+* The bounded lane runs of quad control 104 and seed 4 control 106 were
+  not run on a bad input in this round. Seed 3 3's search has its bad
+  input in ``seed3_3_no_rule``.
 * The power-up rule covers lanes whose rx clock runs at power-up. A lane
   whose clock starts later is undefined until its next rx reset, and no
   run covers it.
