@@ -371,9 +371,13 @@ Not done
   readings are not settled by these runs.
 * Seed 3 27 is proven for the comparison only, with the pointer range
   taken from the one-clock pointer proof.
-* The bounded lane runs of quad control 104 and seed 4 control 106 were
-  not run on a bad input in this round. Seed 3 3's search has its bad
-  input in ``seed3_3_no_rule``.
+* The search of quad control 104 was not run on a bad input in this
+  round. Seed 3 3's search has its bad input in ``seed3_3_no_rule``. The
+  miter of seed 4 control 106 with ``config_start`` stuck at 1
+  (``control_106_damaged``) fails at step 61 on the lemma that a
+  difference in the first stage of ``u_config_req_sync`` comes with
+  ``core_down`` in the first stage of ``u_core_down_sync`` (``abc pdr``,
+  601 s), but its bounded form was not run on it.
 * The power-up rule covers lanes whose rx clock runs at power-up. A lane
   whose clock starts later is undefined until its next rx reset, and no
   run covers it.
