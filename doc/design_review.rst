@@ -421,7 +421,12 @@ to fail on the fault it targets, or with the reason why none can exist.
        so not equivalent), seed-3 27 proven equivalent for every pointer
        below the depth of 24. Seed-2 20 and 24 and the ``image_gray``
        mutant are bounded to 40 steps only, which is short of a buffer
-       restart, and stay readings. Every miter fails on its bad input.
+       restart, and stay readings. On the corrected handshake and under
+       the power-up rule, seed-3 3, seed-4 control 106 and quad control
+       104 show no difference to 57, 54 and 44 steps, and the unbounded
+       engine did not decide them in 600 s each. Quad control 104 is
+       expected to differ deeper (a transfer one ``rx_clk`` edge early),
+       and stays a reading. Every miter fails on its bad input.
      - ``make formal-mutants`` and ``make formal-mutants-damaged``
        (``runs/E1_mutant_proofs.rst``)
    * - C10
@@ -454,7 +459,8 @@ to fail on the fault it targets, or with the reason why none can exist.
        ``core_clear`` holds ``config_req`` at 0 from ``seen`` to the
        release, so nothing stale is taken afterwards. Argued, not proven.
      - ``test=resets`` LANE_CTRL sweep passes on the mutant; the lane
-       miter of ``runs/E1_mutant_proofs.rst`` did not decide it
+       miter of ``runs/E1_mutant_proofs.rst`` found no difference to 54
+       steps and did not decide it unbounded
    * - C12
      - minor
      - Sign-off asks for the twelve runs to take under 40 s together, since
