@@ -21,12 +21,17 @@ top        7             203      pass, 0 judged violations    1318 s
 top        8             203      pass, 0 judged violations    1242 s
 top        9             203      pass, 0 judged violations    1368 s
 top        10            203      pass, 0 judged violations    1449 s
+top        11            203      pass, 0 judged violations    2003 s
+top        12            203      pass, 0 judged violations    2398 s
 quad       default       36       pass, 0 judged violations    in the whole run
 quad       2             36       pass, 0 judged violations    186 s
 quad       3             36       pass, 0 judged violations    211 s
 quad       4             36       pass, 0 judged violations    1267 s
 quad       5             36       pass, 0 judged violations    1406 s
 quad       6             36       pass, 0 judged violations    2180 s
+quad       7             36       pass, 0 judged violations    1388 s
+quad       8             36       pass, 0 judged violations    1354 s
+quad       9             36       pass, 0 judged violations    1437 s
 =========  ============  =======  ===========================  ==========
 
 Each draw also compared the GDS with the database (no wire, via, pin or
@@ -65,12 +70,17 @@ top        7                      18              34           491
 top        8                      26              30           521
 top        9                      16              27           548
 top        10                     18              26           574
+top        11                     21              19           593
+top        12                     17              16           609
 quad       default                0               36           36
 quad       2                      0               20           56
 quad       3                      0               14           70
 quad       4                      0               11           81
 quad       5                      0               1            82
 quad       6                      0               1            83
+quad       7                      0               1            84
+quad       8                      0               2            86
+quad       9                      0               0            86
 =========  =====================  ==============  ===========  ==============
 
 Every cut of a draw landed on a square of its own, so the placement is
@@ -87,3 +97,33 @@ the top's draws also see parts of the quad that its own draws missed, but
 we did not map them back. The script was checked only by
 that consistency and by the notch cuts, not against a list of the windows
 from sign-off itself, which prints none.
+
+Top seeds 11 and 12 ran on four cores each, and quad seeds 7 to 9 on one
+core each, beside other runs. After twelve draws the top has seen 609 of
+the about 803 squares that hold part of its die (76%), and the quad after
+nine draws 86 of its 90. The quad's draws have stopped adding squares
+(1, 2 and 0 for the last three), while the top's still add 16 to 19 a
+draw. We stopped there because the layouts were rebuilt (below), so about
+194 squares of R10's top and 4 of R3's quad have not been through the deck.
+
+The rebuilt layouts of run M5
+-----------------------------
+
+Commit c7dd246 changed the lane's reset handshake, and run M5 rebuilt both
+levels from it, so the draws above belong to R3 and R10. On M5's quad the
+default draw and seeds 2 to 4 (one core each) all passed, with 0 judged
+violations, in 1462 to 1526 s each:
+
+=========  =====================  ==============  ===========  ==============
+level      draw                   cuts in notch   new squares  squares so far
+=========  =====================  ==============  ===========  ==============
+quad       default                0               36           36
+quad       2                      0               20           56
+quad       3                      0               14           70
+quad       4                      0               11           81
+=========  =====================  ==============  ===========  ==============
+
+The counts equal R3's draw for draw, since the draw follows the wiring
+density, which the small change left alike. Seeds 5 to 7 were stopped to
+free their cores for the mutant draws. 9 of the quad's 90 squares of M5
+have not been through the deck.
