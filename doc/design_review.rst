@@ -473,3 +473,14 @@ to fail on the fault it targets, or with the reason why none can exist.
        spent about a third of its time in Verilator's scheduling of timed
        waits and triggers, which no check adds to.
      - sign-off's ``bench`` note (``rtl_simulation_s``)
+   * - C13
+     - moderate
+     - Sign-off's ``drc`` check runs the deck on a draw of windows (203 of
+       the top's 1012, 36 of the quad's 90), so parts of the die have never
+       been through the deck.
+     - Further draws with other seeds, each placed back on the grid by
+       ``scripts/drc_windows.py``. On R3 and R10, nine quad draws saw 86 of
+       90 squares and had stopped adding, and twelve top draws saw 609 of
+       about 803 and still added 16 a draw. On M5's quad, four draws saw 81
+       of 90. Every draw passed. The rest is not checked, and is listed.
+     - ``runs/D1_drc_draws.rst``
