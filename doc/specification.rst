@@ -1080,15 +1080,17 @@ Top outline (first estimate):
 * The east arm has more room than the top's own cells need, because the
   notch fixes its share of the die.
 
-At ``EB_DEPTH`` = 24 the signed-off layouts hold 158,586 cells, not
-counting taps, edge cells, fill, decaps, macros and the quads at the top:
-33,516 in each quad (run R3) and 24,522 of the top's own (run R10). The
-figure of about 148,000 that we gave before came from run R1, with the quad
+At ``EB_DEPTH`` = 24 the signed-off layouts of run M5 hold 159,497 cells,
+not counting taps, edge cells, fill, decaps, macros and the quads at the
+top: 33,570 in each quad and 25,217 of the top's own (R3 and R10, the
+layouts before the lane handshake fix, held 33,516 and 24,522). The figure
+of about 148,000 that we gave before came from run R1, with the quad
 counted at global route (32,480) and the top at 18,016, before later runs
-raised its hold margin to 35 ps. R1's top had 2,323 hold buffers and R10's
-has 8,260. The table sets each unit against the estimate.
+raised its hold margin to 35 ps. R1's top had 2,323 hold buffers and M5's
+has 8,947. The table sets each unit against the estimate. Its synthesized
+column is run S2, which repeats run S1's method on the RTL of M5.
 
-* Synthesized cells (run S1) are each module synthesized alone, as the top,
+* Synthesized cells (runs S1 and S2) are each module synthesized alone, as the top,
   with the flow's synthesis script and settings and the parameters it has
   in the design. ``cfe_lane`` and ``cfe_quad`` own logic and the top's
   shared logic are their modules with the units below them left as black
@@ -1105,32 +1107,32 @@ has 8,260. The table sets each unit against the estimate.
   quad's four lanes.
 
 =================================================  ========  ================  ================
-unit                                               estimate  synthesized (S1)  placed (R3, R10)
+unit                                               estimate  synthesized (S2)  placed (M5)
 =================================================  ========  ================  ================
-comma aligner ``cfe_comma_align``, per lane        900       818               737
+comma aligner ``cfe_comma_align``, per lane        900       818               742
 decoder ``cfe_dec8b10b``, per lane                 400       523               390
-classifier ``cfe_classify``, per lane              900       997               838
-rate adapter ``cfe_rate_adapt``, per lane          450       513               415
-elastic buffer ``cfe_elastic_buf``, per lane       2,300     2,870             2,609
-block assembler ``cfe_block_asm``, per lane        700       581               449
-lane control, ``cfe_lane`` own logic, per lane     400       1,553             1,383
-one lane                                           6,050     7,855             6,821
-four lanes                                         24,200    31,420            27,285
+classifier ``cfe_classify``, per lane              900       997               825
+rate adapter ``cfe_rate_adapt``, per lane          450       513               414
+elastic buffer ``cfe_elastic_buf``, per lane       2,300     2,870             2,602
+block assembler ``cfe_block_asm``, per lane        700       581               450
+lane control, ``cfe_lane`` own logic, per lane     400       1,619             1,416
+one lane                                           6,050     7,921             6,840
+four lanes                                         24,200    31,684            27,360
 ``cfe_quad_arb``                                             1,018             729
 ``cfe_quad_csr``                                             420               203
 arbiter and register slave together                1,800     1,438             932
-``cfe_quad`` own logic (note 1)                              289               344
-quad logic, sum of the units                       26,000    33,147            28,561
-quad logic, ``cfe_quad`` synthesized whole                   30,518
-quad clock tree (with 457 dummy loads)                       0                 1,532
-quad hold buffers                                            0                 2,276
-quad slew and timing repair buffers                          0                 825
+``cfe_quad`` own logic (note 1)                              289               342
+quad logic, sum of the units                       26,000    33,411            28,634
+quad logic, ``cfe_quad`` synthesized whole                   30,631
+quad clock tree, with its dummy loads                        0                 1,553
+quad hold buffers                                            0                 2,237
+quad slew and timing repair buffers                          0                 824
 quad port buffers (16 of them on scan ports)                 0                 282
 quad scan output gates                                       0                 8
 quad tie cells                                               2                 32
 quad cells without a class                                                     0
-quad total                                         26,000    30,518            33,516
-quad taps, edge cells, fill, decaps (not counted)                              34,054
+quad total                                         26,000    30,631            33,570
+quad taps, edge cells, fill, decaps (not counted)                              33,969
 ``cfe_qbuf``, four                                 4,000     4,260             3,774
 ``cfe_calendar``                                   2,500     167               135
 ``cfe_egress``                                     1,500     4,744             3,543
@@ -1140,36 +1142,37 @@ top clock mux, reset synchronizer, shared logic              17                5
 pipeline, reset and test together                  1,500     1,873             1,474
 top logic, sum of the units                        12,000    14,356            11,800
 top logic, ``sitka_cfe`` synthesized whole                   12,611
-top clock tree (with 301 dummy loads)                        0                 805
-top hold buffers                                             0                 8,260
-top slew and timing repair buffers                           0                 2,052
+top clock tree, with its dummy loads                         0                 848
+top hold buffers                                             0                 8,947
+top slew and timing repair buffers                           0                 2,017
 top port buffers (8 of them on scan ports)                   0                 605
 top scan output gates                                        0                 36
 top tie cells                                                2                 964
 top cells without a class                                                      0
-top total                                          12,000    12,611            24,522
-top taps, edge cells, fill, decaps (not counted)                               114,247
-design, four quads and the top                     116,000   134,683           158,586
+top total                                          12,000    12,611            25,217
+top taps, edge cells, fill, decaps (not counted)                               114,793
+design, four quads and the top                     116,000   135,135           159,497
 =================================================  ========  ================  ================
+
 
 Note 1: the rx capture registers, core port registers, clock muxes and reset
 synchronizers. Note 2: two stages of 146 bits, eight of 43 and eight of 32.
 
 * The units synthesized alone come to more than their modules synthesized
-  whole (33,147 against 30,518 in the quad, 14,356 against 12,611 at the
-  top). Alone, a unit keeps every output, with an inverter behind each
+  whole (33,411 against 30,631 in the quad, 14,356 against 12,611 at the
+  top, run S2). Alone, a unit keeps every output, with an inverter behind each
   registered output bit because DFFHQNx1 has only QN, and no constant
   crosses its boundary. In the flattened quad, for example, the rate adapter
-  keeps 107 of its 143 registers. Synthesized whole, both modules give
-  exactly the flow's netlists of R3 and R10.
-* Placement removes the 1,955 buffers that synthesis put into the quad (809
-  at the top) before it buffers again. The placed logic is therefore the
+  keeps 107 of its 143 registers. Synthesized whole, both modules gave
+  exactly the flow's netlists of R3 and R10 in run S1.
+* Placement removed the 1,955 buffers that synthesis put into the quad (809
+  at the top, R3 and R10) before it buffers again. The placed logic is therefore the
   netlist less those buffers and the two tie cells, and every buffer of the
   flow is in the rows below it.
-* Of the quad's 2,276 hold buffers, 1,082 stand before its core-side
+* Of R3's 2,276 hold buffers in the quad, 1,082 stood before its core-side
   outputs, whose minimum external delay is 0, and 640 delay the 80 rx data
-  bits to their capture registers (see Clock trees). Of the top's 8,260,
-  2,566 lead into ``cfe_egress``, 1,825 into the quad buffers' registers,
+  bits to their capture registers (see Clock trees). Of R10's 8,260 at the
+  top, 2,566 led into ``cfe_egress``, 1,825 into the quad buffers' registers,
   547 to SRAM pins and 1,005 into ``cfe_csr``. The estimate named only the
   hold buffers at the macro pins, under ``cfe_qbuf``, without a figure of
   their own.
@@ -1177,15 +1180,15 @@ synchronizers. Note 2: two stages of 146 bits, eight of 43 and eight of 32.
   adds 426 slew buffers on ``scan_en`` and ``test_mode``, 16 port buffers
   and 8 output gates.
 
-The estimate was short by 42,586 placed cells. Three quarters of that are
-the flow's own cells (32,542, of them 17,364 hold buffers), which the
+The estimate was short by 43,497 placed cells (M5). Three quarters of that
+are the flow's own cells (33,161, of them 17,895 hold buffers), which the
 estimate left out. The rest is in the logic, and not in the synthesis
 settings, since ABC's area script or the smallest cells would save only 1%
 to 5% of the netlist (trials of run S1). The estimate counted one cell a
 register bit and about 2,800 registers a quad outside the EB storage, but
-the quad has 5,047 beside its 2,112 storage bits, and as DFFHQNx1 has only
-QN, its netlist holds 4,746 inverters beside its 7,171 registers. By unit,
-lane control is the largest miss (1,553 cells a lane against 400, for its
+R3's quad had 5,047 beside its 2,112 storage bits, and as DFFHQNx1 has only
+QN, its netlist held 4,746 inverters beside its 7,171 registers. By unit,
+lane control is the largest miss (1,619 cells a lane against 400, for its
 eight 16-bit event counters, status crossings and read mux), then
 ``cfe_egress`` (4,744 against 1,500, for the eight 144-bit blocks of its
 FIFO and output pair) and the EB (2,870 against 2,300 even at depth 24),

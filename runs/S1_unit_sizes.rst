@@ -220,3 +220,28 @@ Not counted or not checked
 * The estimate gave no figure for ``cfe_quad`` own logic, for the arbiter
   and register slave apart, or for the pipe stages apart from reset and test.
 * No flow stage was run. The R3 and R10 results were only read.
+
+Run S2: the same count on M5
+----------------------------
+
+Commit c7dd246 added the WAIT state and a synchronizer to each lane, and run
+M5 rebuilt both layouts from it. ``make unit-sizes`` on M5's results (two
+cores, 27 December) gave:
+
+    PASS unit-sizes cfe_quad: 0 of 33570 placed cells without a class (limit 0.1%)
+    PASS unit-sizes sitka_cfe: 0 of 25217 placed cells without a class (limit 0.1%)
+
+=============================  ==========  ==========
+figure                         R3 and R10  M5
+=============================  ==========  ==========
+lane control, synthesized      1,553       1,619
+quad, synthesized whole        30,518      30,631
+quad, placed                   33,516      33,570
+top, placed                    24,522      25,217
+top hold buffers               8,260       8,947
+design, placed                 158,586     159,497
+=============================  ==========  ==========
+
+The specification's size table now gives S2's synthesized and M5's placed
+figures. The top's own logic is unchanged, and its 695 more cells are hold
+buffers and repair, which the flow placed anew around the rebuilt quads.
