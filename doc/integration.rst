@@ -78,19 +78,41 @@ empty cell, because the kit has no layout for the macro.
 Outline and pins
 ================
 
-The die is an L: the bounding box less the northwest notch that holds the
-clock synthesizer. SerDes lanes enter on the south edge in lane order from
-west to east, each lane's pins under its own quad column. ``core_clk`` and
-``core_rst_n`` enter at the notch's inner corner. Egress and configuration
-leave on the east edge, and the test pins sit on the north edge of the east
-arm. The pin order file is the reference, and it is generated from the
-layout.
+The die is an L: the bounding box of 432.864 x 227.340 um (98,407 um2) less
+the northwest notch of 194.832 x 113.670 um (22,147 um2) that holds the
+clock synthesizer, 76,260 um2 in all (run M5, equal to R1's outline). The
+notch is a keep-out for every layer of the block. Each quad is 98.496 x
+87.750 um and sits on the south edge. The pin order file is the reference,
+and it is generated from the layout. Pins of run M5, by edge:
+
+==========  =====  ======  =====================================================
+edge        pins   layer   ports
+==========  =====  ======  =====================================================
+south       352    M5      ``rx_clk_n``, ``rx_data_n`` (20 each), ``rx_rst_n_n``,
+                           lane ``n`` under its own quad column, west to east
+east        221    M4      ``eg_*`` (151), ``cfg_req_*`` and ``cfg_rsp_*`` (70)
+north       75     M5      ``scan_in_*``, ``scan_out_*`` (36 each), ``scan_clk``,
+                           ``scan_en``, ``test_mode``, on the east arm
+notch       2      M5      ``core_clk`` and ``core_rst_n`` at its inner corner
+==========  =====  ======  =====================================================
 
 Signals use M2 to M7 at the top and M2 to M6 inside the quads. M8 and M9
-carry power only. The chip's M8/M9 grid or bumps connect to the block's
-M9 mesh. The block's static drop was computed with the feed points listed in
-the sign-off configuration, so a chip grid that feeds it more coarsely must
-be checked again.
+carry power only.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps: 2.0 um wide,
+one VSS and VDD pair centred on each column of a 21.6 um bump lattice, over
+M8 straps of 2.0 um at a 10.8 um pitch. The chip's bumps or M9 grid must
+land on those straps. The static drop (VSS 1.45% and VDD 1.20% on R10, the
+limit being 2.5% for the top and 0.5% for a quad) was computed by sign-off
+with ideal sources at 123 VDD and 144 VSS points on M9, one for each bump of
+that lattice and its two neighbours 6 um above and below, as listed in
+``flow/sitka_cfe/power_sources.toml``. A chip that feeds the block from
+fewer or other points must compute the drop again, with the block's own
+current map. Power at the workload was 152.9 mW at TT on R10, with each
+SRAM macro counted at 3 mW, an estimate.
 
 Clocks and budgets
 ==================

@@ -243,5 +243,5 @@ design, placed                 158,586     159,497
 =============================  ==========  ==========
 
 The specification's size table now gives S2's synthesized and M5's placed
-figures. The top's own logic is unchanged, and its 695 more cells are hold
-buffers and repair, which the flow placed anew around the rebuilt quads.
+figures. The top's own logic is unchanged. Of its 695 more cells, 687 are hold
+buffers, which the flow placed anew against the rebuilt quads' views.
