@@ -168,6 +168,24 @@ inverting output, so each chain inverts at every stage. The reset
 synchronizers' flops are outside the chains and are held released while
 ``test_mode`` is 1.
 
+Chain lengths of run M5, in flops:
+
+================================  =========  ==================================
+chains                            flops      clock domain
+================================  =========  ==================================
+0 to 3 (top's own)                981, 981,  ``core_clk``
+                                  981, 982
+``4 + 8q`` to ``7 + 8q``          999 each   lanes 0 to 3 of quad ``q``
+``8 + 8q`` to ``11 + 8q``         795, 796,  ``core_clk`` of quad ``q``
+                                  796, 796
+================================  =========  ==================================
+
+The shift was simulated through all 36 chains of the routed netlists
+(``check-scan``), which also forces the D pin of every first synchronizer
+stage and ``forced_type_rx`` flop opposite to its scan input at each shift
+edge, since the shift mode's constraints drop those flops' hold checks. No
+ATPG pattern set has been made, and no stuck-at coverage was measured.
+
 Memory model
 ============
 
@@ -176,3 +194,18 @@ layout. Every path through a macro is derated by a further 10%, and every
 figure on such a path is an estimate. The block's own simulation model of
 the macro (``rtl/fakeregfile_128x64.sv``) follows the macro's LEF and
 Liberty pins. The kit's Verilog model has other pins and must not be used.
+
+What was not checked
+====================
+
+* DRC is judged on drawn windows. On M5 the quad's draws have seen 81 of
+  its 90 squares of about 10 um, and the rest of the die has not been
+  through the deck (``runs/D1_drc_draws.rst``).
+* The SRAM macro has a typical view and no layout, so its timing, power and
+  the GDS around it are estimates, and the GDS holds it as an empty cell.
+* The static drop assumed ideal sources at the feed points above. No
+  dynamic drop or electromigration was analysed, and ASAP7 gives no
+  current limits.
+* The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal
+  and vias to the cells' pins without extracting devices.
+* The hand-off views were read by OpenSTA and our checks only.
