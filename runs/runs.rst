@@ -252,6 +252,19 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 0 (router), drc pass
      - equal to R3 and R10
      - commit fe7bb12, clean clone
+   * - M5
+     - both
+     - GDS from a clean checkout of c7dd246 (the lane handshake fix); both
+       sign-off runs passed but for the moved figures (``record``) and the
+       top's ``levels``, which followed from it; then c2e887d on the same
+       layouts: the quad SIGNOFF PASS with 28 checks
+     - 0 (worst +203 quad, +50 top)
+     - 0
+     - +6.7 quad, +13.7 top
+     - 0
+     - 0 (router), drc pass
+     - quad 5,267 (33,570 cells), top 25,217 own cells
+     - commits c7dd246 and c2e887d, clean clone
    * - V1
      - both
      - timing views of R3 and R10 checked; the top's clock tree paths
