@@ -484,3 +484,16 @@ to fail on the fault it targets, or with the reason why none can exist.
        about 803 and still added 16 a draw. On M5's quad, four draws saw 81
        of 90. Every draw passed. The rest is not checked, and is listed.
      - ``runs/D1_drc_draws.rst``
+   * - C14
+     - moderate
+     - Two mutants of the WAIT logic of C1 survive the final bench at the
+       top (M5): WAIT ended after one cycle (``core_wait & rx_reset_core &
+       !rx_down_core`` stuck at 0), which brings back the fault of C1 for
+       a cause in the second cycle after a release, and LANE_STATUS
+       ``[0]`` without ``core_pending``, which shows 0 while a cause waits.
+     - Open. The LANE_CTRL sweep places its writes 1 ns apart across the
+       reset, but not relative to the release cycle, and it reads
+       LANE_STATUS only after the lane has settled. A sweep that counts
+       core cycles from the release and reads LANE_STATUS inside WAIT is
+       needed.
+     - none yet (survivors 1 and 20 of the top's default draw on c2e887d)

@@ -56,9 +56,18 @@ The same clone was checked out at c2e887d (the merged bench, checks and
 documents), and ``make signoff FLOW_CPUS=8-14`` ran again from 06:24. The
 stamps are taken over the flow's inputs' content, and none had changed, so
 no flow stage ran again; only the top's timing views, which the first part
-had not reached, were written. The quad said SIGNOFF PASS with 28 checks at 07:16, its goal and record
-among them (``runs/M5_quad_signoff.txt``). The top's run and the own checks
-followed; their results are added below when they end.
+had not reached, were written. Both levels said SIGNOFF PASS, the quad with 28 checks at 07:16 and the
+top with 30 at 08:07, goals, ``levels`` and ``record`` included
+(``runs/M5_quad_signoff.txt``, ``runs/M5_top_signoff.txt``):
+
+    SIGNOFF PASS cfe_quad: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sitka_cfe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The mutants came out at 29 of 30 and 19 of 20 in the quad and 27 of 30 and
+19 of 20 at the top. Two of the top's survivors are mutants of the new WAIT
+logic (review C14). The bench took 58 s in the top's run, with the cores
+shared with CI, and sign-off noted it as over 40 s. The own checks and the
+timing reports ran after the top.
 
 Figures
 -------
@@ -75,8 +84,7 @@ placed cells                    33,570          25,217          33,516, 24,522
 die area                        8,643.0 um2     98,407.3 um2    unchanged
 ==============================  ==============  ==============  ==============
 
-The top's figures are those of the first part; the second part timed the
-same layout.
+The second part timed the same layouts and gave the same figures.
 
 What was not done
 -----------------

@@ -26,7 +26,13 @@ clock synthesizer.
 Both levels were rebuilt in run M5 from the RTL of commit c7dd246, which
 fixes a lane reset fault that the bench found (`doc/design_review.rst`,
 Closure review, C1).
-On the final commit c2e887d, with the same layouts, the quad says SIGNOFF PASS with 28 checks (the die-area goal and the record among them). The top's sign-off on that commit was still running when this README was written; its first run on M5's layout (commit c7dd246) passed every check but `levels`, which failed only because the quad's run of that commit had failed `record` before the quad's figures were recorded. Our own checks (placement and scan targets, SLVT share, four-state and scan simulation with the shift-mode hold assertion, timing views, hand-off SDCs, Gray buses, clocks and flat timing) run after the top's sign-off in the same run, and their results on M5 are not yet in. CI passed on a clean clone of c2e887d with an empty HOME,
+On the final commit c2e887d, with the same layouts, both levels say
+SIGNOFF PASS: the quad with 28 checks and the top with 30, the die-area
+goals, `levels` and `record` among them. Our own checks (placement and scan
+targets, SLVT share, four-state and scan simulation with the shift-mode
+hold assertion, timing views, hand-off SDCs, Gray buses, clocks and flat
+timing) run after the top's sign-off in the same run; the table gives those
+that had ended when this README was written. CI passed on a clean clone of c2e887d with an empty HOME,
 in 57 minutes on seven cores shared with that run. The run record is `runs/M5_clean_signoff.rst`. The design is not yet
 released: release 1.0 (`signoff run --release` and the hand-off package
 from the release commit) is still to be run.
@@ -37,24 +43,24 @@ from the release commit) is still to be run.
 |---|---|---|---|
 | sustained rate per client | 850 Mchar/s | 850 | bench `test=workload`, M5 final run |
 | bench runs on RTL | all pass | 12 of 12 | M5 final run, c2e887d |
-| line and branch coverage | 90% | quad 99.8% lines, 99.4% branches (top: first M5 run 99.8%, 99.6%) | M5 final run (top) |
+| line and branch coverage | 90% | 99.8% lines, 99.6% branches (top; quad 99.8%, 99.4%) | M5 final run |
 | mutants, quad | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | M5 final run (quad) |
-| mutants, top | 26 of 30, 14 of 20 | first M5 run, with the bench of c7dd246: 26 of 30, 19 of 20; the final bench's run is pending | M5 final run (top) |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | M5 final run (top) |
 | mutants, top, other draws | 26 of 30, 14 of 20 | seed 2: 29 of 30, 20 of 20; seed 3: 27 of 30, 20 of 20; seed 4: 30 of 30, 19 of 20 (seed 5 not run) | `--seed N`, c2e887d |
 | setup at SS, quad and top | WNS >= 0 | +203.2 ps, +49.7 ps | M5 |
 | hold at every corner, both modes | >= 0 | quad +6.7 ps (FF), top +13.7 ps (shift, FF) | M5 |
 | slew, port buffers, clocks, constrained endpoints | pass | pass at both levels | M5 |
 | global route overflow, router violations | 0 | 0 at both levels | M5 |
-| DRC (drawn windows), LVS, equivalence, gate simulation, crossings | pass | pass at both levels | M5 |
+| DRC (drawn windows), LVS, equivalence, gate simulation, crossings, levels | pass | pass at both levels | M5 final run |
 | die area (goal) | quad 8,650 um2, top 98,410 um2 | 8,643.0 um2, 98,407.3 um2 | M5 |
 | static IR drop | quad 0.5%, top 2.5% | quad pass, top VSS 1.46%, VDD 1.20% | M5 |
 | power at the workload, TT | | quad 9.80 mW, top 153.7 mW (macros estimated) | M5 |
-| SLVT share | at most 32% | quad 9.0%, top 5.8% (first M5 run) | check-slvt, M5 |
+| SLVT share | at most 32% | quad 9.0%, top 5.8% | check-slvt, M5 final run |
 | core_clk skew across both levels, insertion | 100 ps, 595 ps | pending in M5 (R10: 79.4 ps, 510.6 ps) | clock-report, M5 |
 | Gray bus spread and delay | 200 ps, 700 ps | pending in M5 (R10: 101.0 ps, 112.7 ps) | gray-report, M5 |
 | flat setup and hold, both modes | >= 0 | pending in M5 (R10: setup +42.4 ps, hold +7.6 ps) | flat-timing, M5 |
 | hand-off SDCs against sign-off | within 1 ps | exact to 0.001 ps on R3 and R10 (run HO1); pending in M5 | check-handoff-sdc, M5 |
-| bench time (sign-off's advice) | 40 s | 62 s in the quad's run on shared cores, 48.9 s with one run to a core, over | M5 final run; review C12 |
+| bench time (sign-off's advice) | 40 s | 58 s in the top's run (shared cores), 48.9 s with one run to a core, over | M5 final run; review C12 |
 | cells, four quads and the top | 116,000 estimated | 159,497 placed at the smallest depth (24): 4 x 33,570 + 25,217, and 135,135 synthesized | M5, S2 (`runs/S1_unit_sizes.rst`) |
 
 Figures on paths through a macro are estimates, because `fakeregfile_128x64`
@@ -64,10 +70,10 @@ run.
 
 ## Open
 
-- Bench time: the twelve runs take 48.9 s with one run to a core (62 s in
-  the quad's sign-off on shared cores), over the 40 s that sign-off advises, because the closure checks sit in directed phases at the ends of
+- Bench time: the twelve runs take 48.9 s with one run to a core (58 s in
+  the top's sign-off on shared cores), over the 40 s that sign-off advises, because the closure checks sit in directed phases at the ends of
   runs (review C12).
-- Survivors: quad 23 (the classifier's `candidate_last`, proven equivalent) and control 103 (`status_start` with `!rx_reset` stuck at 1, a reading); at the top, seed 2's 24, seed 3's 3, 11 and 27 and seed 4's control 106. Proofs and readings are in review rows C9 and
+- Survivors: quad 23 (the classifier's `candidate_last`, proven equivalent) and control 103 (`status_start` with `!rx_reset` stuck at 1, a reading); at the top, 9 (order of service, proven to serve each lane within 4 cycles), control 110 (proven equivalent), and two mutants of the new WAIT logic, 1 (WAIT ended after one cycle) and 20 (LANE_STATUS without the pending cause), which the LANE_CTRL sweep does not reach and which need a finer sweep around the release; in the other draws, seed 2's 24, seed 3's 3, 11 and 27 and seed 4's control 106. Proofs and readings are in review rows C9 and
   C11 and in `runs/E1_mutant_proofs.rst`; seed-3 3, seed-4 control 106
   and quad control 104 are bounded only.
 - DRC is judged on drawn windows. On M5, the quad's draws have seen 81 of
