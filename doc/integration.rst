@@ -132,6 +132,18 @@ port                            budget
 ``cfg_*``                       0.45 ns each way, from the same mean arrival
 ==============================  ===========================================
 
+Clock tree paths of the top's timing views (run M5), without derate, in
+ps: the earliest and the latest arrival over each clock's sinks, a quad's
+own tree included. Each rx clock's figures cover all sixteen pins.
+
+==============  ==============  ==============  ==============
+clock           SS              TT              FF
+==============  ==============  ==============  ==============
+``core_clk``    403.2 to 512.2  306.8 to 406.2  252.8 to 348.6
+``rx_clk_n``    197.2 to 233.5  142.7 to 168.0  112.4 to 132.4
+``scan_clk``    466.2 to 593.1  350.6 to 453.1  276.9 to 385.2
+==============  ==============  ==============  ==============
+
 The egress and configuration budgets assume that the mapper's registers sit
 on the same balanced chip clock as ours, so the insertion delay cancels.
 A chip clock that reaches the mapper earlier or later than our mean arrival
