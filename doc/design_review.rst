@@ -497,3 +497,14 @@ to fail on the fault it targets, or with the reason why none can exist.
        core cycles from the release and reads LANE_STATUS inside WAIT is
        needed.
      - none yet (survivors 1 and 20 of the top's default draw on c2e887d)
+   * - C15
+     - serious
+     - Flat timing of M5 (both netlists, each quad's parasitics under its
+       instance) misses hold by up to 12.9 ps at FF on five configuration
+       inputs into ``u_csr``, in both modes. Sign-off at the top, against
+       the quads' views, passes with +13.7 ps.
+     - Open. The delay buffers that R10 put behind those inputs were sized
+       for R10's quad latency, and the rebuilt quads moved the flat mean
+       that the port delays count from. An ECO on the top must size them
+       again.
+     - ``flat-timing`` on M5 (``runs/M5_flat_timing.md``)

@@ -67,7 +67,25 @@ The mutants came out at 29 of 30 and 19 of 20 in the quad and 27 of 30 and
 19 of 20 at the top. Two of the top's survivors are mutants of the new WAIT
 logic (review C14). The bench took 58 s in the top's run, with the cores
 shared with CI, and sign-off noted it as over 40 s. The own checks and the
-timing reports ran after the top.
+timing reports ran after the top and ended at 08:50. Every check and
+self-test passed, and so did the Gray report (worst spread 87.1 ps, delay
+116.7 ps) and the clock report (``core_clk`` skew 93.8 ps, insertion
+543.9 ps), but flat timing failed, so ``make signoff`` ended with exit
+status 2:
+
+    flat-timing: FAIL, worst setup slack 82.1 ps, worst hold slack -12.9 ps;
+      func FF: hold slack -12.9 ps, 5 endpoints below zero;
+      shift FF: hold slack -10.4 ps, 4 endpoints below zero
+
+The misses are the top's configuration inputs into ``u_csr``
+(``cfg_req_valid`` to ``req_ready`` and ``take``, ``cfg_rsp_ready`` to
+``rsp_valid``, ``cfg_req_last`` and ``cfg_req_data[0]``). Flat, a port
+delay counts from a mean clock arrival that takes in the quads' registers,
+and R10 put a delay buffer behind each such input for that mean. M5's quads
+reach their registers at other times, and the buffers no longer cover it,
+while sign-off, which times the top against the quads' views, finds +13.7
+ps. The fix is an ECO on the top's input buffers, not yet made
+(``runs/M5_flat_timing.md``).
 
 Figures
 -------
@@ -94,3 +112,4 @@ What was not done
 * The top's DRC was judged on sign-off's default draw only; quad draws 2
   to 4 ran on M5 (``runs/D1_drc_draws.rst``).
 * Release bars (``--release``) were not run.
+* The flat hold misses above are not fixed.

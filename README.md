@@ -28,11 +28,13 @@ fixes a lane reset fault that the bench found (`doc/design_review.rst`,
 Closure review, C1).
 On the final commit c2e887d, with the same layouts, both levels say
 SIGNOFF PASS: the quad with 28 checks and the top with 30, the die-area
-goals, `levels` and `record` among them. Our own checks (placement and scan
-targets, SLVT share, four-state and scan simulation with the shift-mode
-hold assertion, timing views, hand-off SDCs, Gray buses, clocks and flat
-timing) run after the top's sign-off in the same run; the table gives those
-that had ended when this README was written. CI passed on a clean clone of c2e887d with an empty HOME,
+goals, `levels` and `record` among them. Our own checks ran after the top's sign-off in the same run. All pass but
+flat timing, which finds 5 hold misses of up to 12.9 ps at FF on the top's
+configuration inputs (4 of the same in shift mode), where sign-off, timing the top
+against the quads' views, finds +13.7 ps. `make signoff` therefore ended
+with exit status 2. The delay buffers that R10 put behind those inputs were
+sized for R10's quads, and M5's quads reach their registers at other times;
+the fix is an ECO on the top, not yet made. CI passed on a clean clone of c2e887d with an empty HOME,
 in 57 minutes on seven cores shared with that run. The run record is `runs/M5_clean_signoff.rst`. The design is not yet
 released: release 1.0 (`signoff run --release` and the hand-off package
 from the release commit) is still to be run.
@@ -56,10 +58,10 @@ from the release commit) is still to be run.
 | static IR drop | quad 0.5%, top 2.5% | quad pass, top VSS 1.46%, VDD 1.20% | M5 |
 | power at the workload, TT | | quad 9.80 mW, top 153.7 mW (macros estimated) | M5 |
 | SLVT share | at most 32% | quad 9.0%, top 5.8% | check-slvt, M5 final run |
-| core_clk skew across both levels, insertion | 100 ps, 595 ps | pending in M5 (R10: 79.4 ps, 510.6 ps) | clock-report, M5 |
-| Gray bus spread and delay | 200 ps, 700 ps | pending in M5 (R10: 101.0 ps, 112.7 ps) | gray-report, M5 |
-| flat setup and hold, both modes | >= 0 | pending in M5 (R10: setup +42.4 ps, hold +7.6 ps) | flat-timing, M5 |
-| hand-off SDCs against sign-off | within 1 ps | exact to 0.001 ps on R3 and R10 (run HO1); pending in M5 | check-handoff-sdc, M5 |
+| core_clk skew across both levels, insertion | 100 ps, 595 ps | 93.8 ps, 543.9 ps at SS (R10: 79.4 ps, 510.6 ps) | clock-report, M5 (`runs/M5_clock_report.md`) |
+| Gray bus spread and delay | 200 ps, 700 ps | 87.1 ps, 116.7 ps at SS | gray-report, M5 (`runs/M5_gray_report.md`) |
+| flat setup and hold, both modes | >= 0 | **fails**: setup +82.1 ps, hold -12.9 ps at FF in func (5 endpoints behind `cfg_req_*`/`cfg_rsp_ready`) and -10.4 ps in shift (4 endpoints); R10 had +7.6 ps | flat-timing, M5 (`runs/M5_flat_timing.md`) |
+| hand-off SDCs against sign-off | within 1 ps | within 1 ps in all 8 sessions at both levels | check-handoff-sdc, M5 |
 | bench time (sign-off's advice) | 40 s | 58 s in the top's run (shared cores), 48.9 s with one run to a core, over | M5 final run; review C12 |
 | cells, four quads and the top | 116,000 estimated | 159,497 placed at the smallest depth (24): 4 x 33,570 + 25,217, and 135,135 synthesized | M5, S2 (`runs/S1_unit_sizes.rst`) |
 
@@ -70,6 +72,10 @@ run.
 
 ## Open
 
+- Flat hold on M5: -12.9 ps at FF on `cfg_req_valid`, `cfg_req_last`,
+  `cfg_req_data[0]` and `cfg_rsp_ready` into `u_csr`, and -10.4 ps in shift
+  (`runs/M5_flat_timing.md`). Sign-off itself passes; our own flat check
+  fails. It needs the top's input delay buffers re-sized by an ECO.
 - Bench time: the twelve runs take 48.9 s with one run to a core (58 s in
   the top's sign-off on shared cores), over the 40 s that sign-off advises, because the closure checks sit in directed phases at the ends of
   runs (review C12).
