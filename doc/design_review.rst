@@ -481,8 +481,8 @@ to fail on the fault it targets, or with the reason why none can exist.
      - Further draws with other seeds, each placed back on the grid by
        ``scripts/drc_windows.py``. On R3 and R10, nine quad draws saw 86 of
        90 squares and had stopped adding, and twelve top draws saw 609 of
-       about 803 and still added 16 a draw. On M5's quad, four draws saw 81
-       of 90. Every draw passed. The rest is not checked, and is listed.
+       about 803 and still added 16 a draw. On M5, four quad draws saw 81
+       of 90 and three top draws 317 of about 803. Every draw passed. The rest is not checked, and is listed.
      - ``runs/D1_drc_draws.rst``
    * - C14
      - moderate

@@ -211,8 +211,8 @@ What was not checked
 ====================
 
 * DRC is judged on drawn windows. On M5 the quad's draws have seen 81 of
-  its 90 squares of about 10 um, and the rest of the die has not been
-  through the deck (``runs/D1_drc_draws.rst``).
+  its 90 squares of about 10 um and the top's 317 of about 803, and the
+  rest has not been through the deck (``runs/D1_drc_draws.rst``).
 * The SRAM macro has a typical view and no layout, so its timing, power and
   the GDS around it are estimates, and the GDS holds it as an empty cell.
 * The static drop assumed ideal sources at the feed points above. No

@@ -121,9 +121,14 @@ quad       default                0               36           36
 quad       2                      0               20           56
 quad       3                      0               14           70
 quad       4                      0               11           81
+top        default                19              184          184
+top        2                      20              77           261
+top        3                      26              56           317
 =========  =====================  ==============  ===========  ==============
 
 The counts equal R3's draw for draw, since the draw follows the wiring
 density, which the small change left alike. Seeds 5 to 7 were stopped to
-free their cores for the mutant draws. 9 of the quad's 90 squares of M5
-have not been through the deck.
+free their cores for the mutant draws. At the top, the default draw of the
+final sign-off run and seeds 2 and 3 (2181 s on four cores and 2786 s on
+three) all passed. 9 of the quad's 90 squares of M5 and about 486 of the
+top's about 803 have not been through the deck.

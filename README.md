@@ -83,8 +83,8 @@ run.
   C11 and in `runs/E1_mutant_proofs.rst`; seed-3 3, seed-4 control 106
   and quad control 104 are bounded only.
 - DRC is judged on drawn windows. On M5, the quad's draws have seen 81 of
-  its 90 squares, and the top's default draw only (`runs/D1_drc_draws.rst`, review
-  C13). The rest has not been through the deck.
+  its 90 squares, and the top's three draws 317 of about 803
+  (`runs/D1_drc_draws.rst`, review C13). The rest has not been through the deck.
 - Power-up: `core_rst_n` must outlast 8 cycles of every rx clock with its rx
   reset low (review C8); a lane without a running rx clock at power-up is
   undefined until its first rx reset.
