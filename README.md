@@ -25,19 +25,20 @@ clock synthesizer.
 
 Both levels were rebuilt in run M5 from the RTL of commit c7dd246, which
 fixes a lane reset fault that the bench found (`doc/design_review.rst`,
-Closure review, C1).
-On the final commit c2e887d, with the same layouts, both levels say
-SIGNOFF PASS: the quad with 28 checks and the top with 30, the die-area
-goals, `levels` and `record` among them. Our own checks ran after the top's sign-off in the same run. All pass but
-flat timing, which finds 5 hold misses of up to 12.9 ps at FF on the top's
-configuration inputs (4 of the same in shift mode), where sign-off, timing the top
-against the quads' views, finds +13.7 ps. `make signoff` therefore ended
-with exit status 2. The delay buffers that R10 put behind those inputs were
-sized for R10's quads, and M5's quads reach their registers at other times;
-the fix is an ECO on the top, not yet made. CI passed on a clean clone of c2e887d with an empty HOME,
-in 57 minutes on seven cores shared with that run. The run record is `runs/M5_clean_signoff.rst`. The design is not yet
-released: release 1.0 (`signoff run --release` and the hand-off package
-from the release commit) is still to be run.
+Closure review, C1). On the final commit c2e887d, with the same layouts,
+both levels say SIGNOFF PASS: the quad with 28 checks and the top with 30,
+the die-area goals, `levels` and `record` among them. Our own checks ran
+after the top's sign-off in the same run. All pass but flat timing, which
+finds 5 hold misses of up to 12.9 ps at FF on the top's configuration inputs
+(4 of the same in shift mode), where sign-off, timing the top against the
+quads' views, finds +13.7 ps. `make signoff` therefore ended with exit
+status 2. The delay buffers that R10 put behind those inputs were sized for
+R10's quads, and M5's quads reach their registers at other times; the fix is
+an ECO on the top, not yet made. CI passed on a clean clone of c2e887d with
+an empty HOME, in 57 minutes on seven cores shared with that run. The run
+record is `runs/M5_clean_signoff.rst`. The design is not yet released:
+release 1.0 (`signoff run --release` and the hand-off package from the
+release commit) is still to be run.
 
 ## Targets and results
 
@@ -77,22 +78,34 @@ run.
   (`runs/M5_flat_timing.md`). Sign-off itself passes; our own flat check
   fails. It needs the top's input delay buffers re-sized by an ECO.
 - Bench time: the twelve runs take 48.9 s with one run to a core (58 s in
-  the top's sign-off on shared cores), over the 40 s that sign-off advises, because the closure checks sit in directed phases at the ends of
-  runs (review C12).
-- Survivors: quad 23 (the classifier's `candidate_last`, proven equivalent) and control 103 (`status_start` with `!rx_reset` stuck at 1, a reading); at the top, 9 (order of service, proven to serve each lane within 4 cycles), control 110 (proven equivalent), and two mutants of the new WAIT logic, 1 (WAIT ended after one cycle) and 20 (LANE_STATUS without the pending cause), which the LANE_CTRL sweep does not reach and which need a finer sweep around the release; in the other draws, seed 2's 24, seed 3's 3, 11 and 27 and seed 4's control 106. Proofs and readings are in review rows C9 and
-  C11 and in `runs/E1_mutant_proofs.rst`; seed-3 3, seed-4 control 106
-  and quad control 104 are bounded only.
+  the top's sign-off on shared cores), over the 40 s that sign-off advises,
+  because the closure checks sit in directed phases at the ends of runs
+  (review C12).
+- Survivors: quad 23 (the classifier's `candidate_last`, proven equivalent)
+  and control 103 (`status_start` with `!rx_reset` stuck at 1, a reading);
+  at the top, 9 (order of service, proven to serve each lane within 4
+  cycles), control 110 (proven equivalent), and two mutants of the new WAIT
+  logic, 1 (WAIT ended after one cycle) and 20 (LANE_STATUS without the
+  pending cause), which the LANE_CTRL sweep does not reach and which need a
+  finer sweep around the release; in the other draws, seed 2's 24, seed 3's
+  3, 11 and 27 and seed 4's control 106. Proofs and readings are in review
+  rows C9 and C11 and in `runs/E1_mutant_proofs.rst`; seed-3 3, seed-4
+  control 106 and quad control 104 are bounded only.
 - DRC is judged on drawn windows. On M5, the quad's draws have seen 81 of
   its 90 squares, and the top's three draws 317 of about 803
-  (`runs/D1_drc_draws.rst`, review C13). The rest has not been through the deck.
+  (`runs/D1_drc_draws.rst`, review C13). The rest has not been through the
+  deck.
 - Power-up: `core_rst_n` must outlast 8 cycles of every rx clock with its rx
   reset low (review C8); a lane without a running rx clock at power-up is
   undefined until its first rx reset.
-- The size limit `cells` of the sign-off limits is the size check's
-  ceiling, set at twice the specification's estimate on purpose, since
-  synthesis settings alone move a count by half. The estimate itself was
-  low (see the last row of the table and the specification, Size
-  estimate).
+- The size limit `cells` of the sign-off limits is the size check's ceiling,
+  set at twice the specification's estimate on purpose, since synthesis
+  settings alone move a count by half. The estimate itself was low (see the
+  last row of the table and the specification, Size estimate).
+- The final commit c2e887d was signed off on the layouts that a clean
+  `make signoff` of c7dd246 built in the same clone (its flow inputs are
+  byte-equal, by the stage stamps); no build of c2e887d from an empty folder
+  has been run.
 - Release 1.0 has not been run; the README's figures come from M5.
 
 ## Tools
