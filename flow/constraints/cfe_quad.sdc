@@ -80,6 +80,15 @@ if {$cfe_flow} {
     }
 }
 
+# FLOW FANOUT LIMIT
+
+# The flow only. In run N2 two of the buffers that design repair put on the elastic buffers' read select drove 113 and
+# 121 loads and read 336 ps of slew once routed, where the global-route estimate had met 256 ps. A limit of 48 loads
+# makes repair split such nets before routing.
+if {$cfe_flow} {
+    set_max_fanout 48 [current_design]
+}
+
 # LANE RESETS
 
 # rx_rst_n_* is asynchronous and reaches only the clear pins of its lane's cfe_reset_sync, so only its delay is bounded.
