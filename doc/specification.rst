@@ -1409,7 +1409,7 @@ down is delivered, and that the outputs are stable while valid and not ready.
        frame data words of valid sub-blocks in neither column (101101 1101
        with 010010 0010, or 111000 0100, or their mirror images), nine code
        groups in all, and two disparity errors, so CV_COUNT and DE_COUNT must
-       read exactly 9 and 2. Last, 8GFC lanes with ARB(ff) or Idle fill and
+       read exactly 9 and 2. Then 8GFC lanes with ARB(ff) or Idle fill and
        GbE lanes, 3,000 to 5,000 ppm off nominal, lose or gain one code
        group. Each must count exactly one loss of sync and no overflow,
        deliver no word with K28.5 in character 1 from 3 us after the slip,
@@ -1417,7 +1417,13 @@ down is delivered, and that the outputs are stable while valid and not ready.
        lanes, 10% or 20% off, on continuous sequences or on idles, sequences
        and frames, slip in the same way. They must keep sync with LOS_COUNT,
        OVF_COUNT and UNF_COUNT at 0 and at most two bad characters, and
-       delete or repeat fill units in both word phases.
+       delete or repeat fill units in both word phases. Last, each FC lane
+       sends the code group of the K28.5 that opens one fill word twice. The
+       aligner sees one word with a comma in both code groups and then its
+       commas in code group 1. A single such word leaves the word phase
+       fixed, so the lane must lose sync once and realign, with CV_COUNT,
+       DE_COUNT and LOS_COUNT at 0, 1 and 1, and deliver no word with K28.5
+       in character 1 from 2.5 us after the repeat.
    * - ``test=resets``
      - Each reset alone in mid-traffic at its minimum length
        (``core_rst_n``, one ``rx_rst_n_n``, LANE_CTRL.lane_reset), a stopped

@@ -161,6 +161,11 @@ package cfe_client_gen_pkg;
     int lost_eof_char = 0;
     int lost_eof_sets = 1100;   // fill sets after it
     int lost_eofs_sent = 0;
+    // The code group of the next K28.5 that opens a fill unit goes out twice,
+    // as a slip that gains a code group at a comma leaves it.
+    int comma_repeats = 0;
+    bit repeat_pending = 0;
+    logic [9:0] repeat_code;
 
     function new(int lane_number, client_ref scoreboard);
       lane = lane_number;
@@ -748,6 +753,10 @@ package cfe_client_gen_pkg;
     function logic [9:0] next_code();
       char_t c;
       logic [9:0] code;
+      if (repeat_pending) begin
+        repeat_pending = 0;
+        return repeat_code;
+      end
       if (!current_valid || position == int'(current.unit.length))
         start_unit();
       c = current.unit.pattern[9 * position +: 9];
@@ -766,6 +775,12 @@ package cfe_client_gen_pkg;
           rd = enc_rd[rd][c];
         end
       endcase
+      if (comma_repeats > 0 && position == 0 && c == K28_5 && error_kind[0] == 0 && current.unit.repeatable) begin
+        comma_repeats--;
+        repeat_pending = 1;
+        repeat_code = code;
+        slipped += 10;
+      end
       position++;
       return code;
     endfunction

@@ -1703,6 +1703,7 @@ module sitka_cfe_tb;
     end
     mixed_column_groups();
     code_group_slip();
+    comma_repeat();
   endtask
 
   // Lanes 12 and 13 carry continuous sequences 20% fast and slow, and lane
@@ -2040,6 +2041,65 @@ module sitka_cfe_tb;
     wait_running(SLIP_LANES, 6000.0);
     for (int lane = 0; lane < 16; lane++)
       if (SLIP_LANES[lane])
+        stream_paused[lane] = 0;
+    #1000;
+  endtask
+
+  // K28.5 SENT TWICE
+  // Each FC lane sends the code group of one K28.5 twice, at the start of a
+  // fill word, as a slip that gains a code group at a comma would. The
+  // aligner sees one word with a comma in both code groups, the second one
+  // a disparity error, and then its commas in code group 1. Only two such
+  // words in a row free the word phase, so the odd words are bad words and
+  // the lane must lose sync once and realign. Blocks go unchecked until an
+  // rx reset has ended the test, as for a slip of one code group.
+  localparam bit [15:0] REPEAT_LANES = 16'h0777;
+  localparam real REPEAT_SETTLE_NS = 2500.0;
+
+  task automatic comma_repeat();
+    logic [31:0] count;
+    logic [31:0] status;
+    int swapped [16];
+    int expected [3] = '{0, 1, 1};
+    int register [3] = '{CV_COUNT, DE_COUNT, LOS_COUNT};
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane]) begin
+        clear_counters(lane);
+        stream_paused[lane] = 1;
+        generator[lane].comma_repeats = 1;
+      end
+    for (int lane = 0; lane < 16; lane++)
+      while (REPEAT_LANES[lane] && generator[lane].comma_repeats != 0)
+        #20;
+    #(REPEAT_SETTLE_NS);
+    for (int lane = 0; lane < 16; lane++)
+      swapped[lane] = swapped_words[lane];
+    #500;
+
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane]) begin
+        for (int i = 0; i < 3; i++) begin
+          read_lane(lane, register[i], count);
+          if (int'(count) != expected[i])
+            fail($sformatf("lane %0d counter %0h reads %0d after one K28.5 sent twice and odd commas, expected %0d", lane,
+                           register[i], count, expected[i]));
+        end
+        read_lane(lane, LANE_STATUS, status);
+        if (!status[1] || !status[6])
+          fail($sformatf("lane %0d LANE_STATUS %08h after one K28.5 sent twice: expected sync and running", lane, status));
+        if (swapped_words[lane] != swapped[lane])
+          fail($sformatf("lane %0d delivered %0d words with K28.5 in character 1 from %0.0f ns after one K28.5 sent twice",
+                         lane, swapped_words[lane] - swapped[lane], REPEAT_SETTLE_NS));
+      end
+
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane])
+        rx_reset_after(lane, 0.0);
+    while (rx_resets_pending())
+      #10;
+    wait_running(REPEAT_LANES, 6000.0);
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane])
         stream_paused[lane] = 0;
     #1000;
   endtask
