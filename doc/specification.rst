@@ -1489,7 +1489,12 @@ down is delivered, and that the outputs are stable while valid and not ready.
        clock stepped 5 ns an edge, so that its status transfers start on
        every fourth edge. OVF_COUNT must show the overflow exactly when the
        transfer two edges after the 18th write carries it, and not when a
-       transfer one edge after that write could.
+       transfer one edge after that write could. Last, still stepped, each
+       lane is sent one code violation at the point of its transfer cycle
+       where an earlier one was seen to reach CV_COUNT. The core clock is
+       stopped two edges before the transfer due to carry it, and an rx
+       reset is taken on the next edge. The count was not transferred before
+       the reset, so CV_COUNT must read 0 once the core clock runs again.
    * - ``test=cold_start``
      - Each client type started cold, a forced 8GFC with a lane reset (no
        stale data, no underflow or overflow counted), a change from 4GFC to

@@ -839,6 +839,12 @@ package cfe_client_gen_pkg;
       sequence_chunks = 0;
     endfunction
 
+    // One sequence word with a violation in character 1, ahead of the plan.
+    function void bad_word_next();
+      add_word({escon_char(0), K28_5}, 0, 0, 0, SPECIAL_BAD_SECOND);
+      plan.push_front(plan.pop_back());
+    endfunction
+
     // The new mode takes over after the frame or gap already planned.
     function void set_mode(gen_mode_e new_mode);
       mode = new_mode;

@@ -2832,6 +2832,7 @@ module sitka_cfe_tb;
     scan_clock_traffic();
     walk_back_restart();
     overflow_write();
+    delta_at_reset();
     traffic_again();
   endtask
 
@@ -3254,6 +3255,83 @@ module sitka_cfe_tb;
 
     for (int lane = 0; lane < 16; lane++)
       rx_period[lane] = saved_period[lane];
+  endtask
+
+  // DELTA PENDING AT AN RX RESET
+  // Counts not yet transferred when an rx reset is taken are lost, also when
+  // the core clock stands still across the reset, so that the core side
+  // sees the lane go down only when its clock returns. A first pass finds
+  // each lane's transfer edges from the edge at which one code violation
+  // reaches CV_COUNT. The second pass sends the same violation a whole
+  // number of transfer periods later, stops the core clock two edges before
+  // the transfer that would carry it and resets the lane on the next edge.
+  localparam int ARRIVAL_EDGES = 16;
+
+  task automatic delta_at_reset();
+    real         saved_period [16];
+    int          sent [16];
+    int          delay [16];
+    bit [15:0]   waiting = 16'hFFFF;
+    logic [31:0] count;
+    for (int lane = 0; lane < 16; lane++) begin
+      saved_period[lane] = rx_period[lane];
+      rx_period[lane] = STEP_NS;
+      read_lane(lane, CV_COUNT, count);
+    end
+
+    // transfer edges
+    for (int lane = 0; lane < 16; lane++) begin
+      sent[lane] = rx_rises[lane];
+      generator[lane].bad_word_next();
+    end
+    for (int step = 0; step < ARRIVAL_EDGES && waiting != 0; step++) begin
+      feed(16'hFFFF, 1);
+      #10;
+      for (int lane = 0; lane < 16; lane++)
+        if (waiting[lane]) begin
+          read_lane(lane, CV_COUNT, count);
+          if (count != 0) begin
+            delay[lane] = rx_rises[lane] - sent[lane];
+            waiting[lane] = 0;
+            if (count != 1 || delay[lane] < 3)
+              fail($sformatf("lane %0d CV_COUNT %0d %0d edges after one code violation was sent", lane, count,
+                             delay[lane]));
+          end
+        end
+    end
+    if (waiting != 0)
+      fail($sformatf("lanes %04h counted no code violation %0d edges after it was sent", waiting, ARRIVAL_EDGES));
+
+    // the same violation whole transfer periods later, then the reset
+    for (int lane = 0; lane < 16; lane++) begin
+      int extra = ((sent[lane] - rx_rises[lane]) % TRANSFER_EDGES + TRANSFER_EDGES) % TRANSFER_EDGES + TRANSFER_EDGES;
+      feed(16'(1 << lane), extra);
+      sent[lane] = rx_rises[lane];
+      generator[lane].bad_word_next();
+    end
+    for (int lane = 0; lane < 16; lane++)
+      if (!waiting[lane] && delay[lane] >= 3)
+        feed(16'(1 << lane), delay[lane] - 2);
+    core_running = 0;
+    #(2.0 * core_period);
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 0;
+      set_cause(lane, CAUSE_RX_RESET, 1);
+    end
+    feed(16'hFFFF, 10);
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1;
+      set_cause(lane, CAUSE_RX_RESET, 0);
+    end
+    core_running = 1;
+    #100;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, CV_COUNT, count);
+      if (count != 0)
+        fail($sformatf("lane %0d CV_COUNT %0d after an rx reset taken one edge before the transfer due to carry its violation, expected 0",
+                       lane, count));
+      rx_period[lane] = saved_period[lane];
+    end
   endtask
 
   task automatic traffic_again();
@@ -4011,7 +4089,7 @@ module sitka_cfe_tb;
       "config_link": limit_ns = 150000.0;
       "resets": limit_ns = 130000.0;
       "line_errors": limit_ns = 140000.0;
-      "egress_backpressure": limit_ns = 80000.0;
+      "egress_backpressure": limit_ns = 90000.0;
       default: limit_ns = 60000.0;
     endcase
     fork
