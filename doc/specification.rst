@@ -1530,11 +1530,15 @@ down is delivered, and that the outputs are stable while valid and not ready.
        stays out of ``test=workload``, whose clocks must run at the
        signed-off periods for the power check. Then short FC frames with a
        foreign set in every gap must take the protocol from 1 to 0 within
-       eight windows. Last, each lane sends SOFi3, 40 data characters and an
+       eight windows. Then each lane sends SOFi3, 40 data characters and an
        EOFt with a code violation in one of its four characters, followed by
        fill alone at 2.5% fast or slow for 4.5 us. That fill must be deleted
        or repeated, with DEL_COUNT or INS_COUNT matching the egress within 2,
        no loss of sync, overflow or underflow, and CV_COUNT at exactly 1.
+       Last, frames of 16 data words end with K28.5 D21.1 D21.6 D21.6, one
+       Idle and one ARB(ff) before the next SOF, 2.5% slow for 4 us. The
+       Idle stands in for the EOF and may not be repeated. INS_COUNT must be
+       non-zero and match the egress within 2, with the other counters at 0.
 
 The drift times under Elastic buffer are long for simulation. In
 ``test=rate_adapt`` each stream of fill units is held for longer than its

@@ -9,6 +9,7 @@ package cfe_client_gen_pkg;
     GEN_FC_MIN_GAP,             // short frames with the shortest legal gap
     GEN_FC_LINK_UP,             // NOS, OLS, LR, LRR, Idle, then a few frames
     GEN_FC_FILL,                // fill words only
+    GEN_FC_OPEN_END,            // short frames ended by an unknown set, one Idle and one ARB(ff)
     GEN_FC_EVERY_SET,           // every FC ordered set in each 160 words
     GEN_FC_PRIMITIVES,          // long NOS, OLS, LR and LRR sequences in turn
     GEN_GBE_FRAMES,
@@ -450,6 +451,15 @@ package cfe_client_gen_pkg;
         end
         GEN_FC_FILL:
           add_fc_gap(16, fill_r_rdy, 0);
+        // The unknown set ends like an EOF, so the Idle after it stands in
+        // for the EOF, and the SOF that follows keeps the ARB(ff).
+        GEN_FC_OPEN_END: begin
+          add_set(fc_sof($urandom_range(0, 7)), 0, 0);
+          add_payload(16);
+          add_set(set4(K28_5, dchar(21, 1), dchar(21, 6), dchar(21, 6)), 0, 0);
+          add_set(fc_idle(), 0, 0);
+          add_set(fc_arb_ff(), 0, 1);
+        end
         GEN_FC_PRIMITIVES: begin
           case (primitive_kind)
             0: add_fc_sequence(fc_nos(), primitive_words);

@@ -3994,6 +3994,7 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++)
       generator[lane].foreign_sets = 0;
     lost_eof_fill();
+    unknown_set_fill();
   endtask
 
   // FILL AFTER A LOST EOF
@@ -4062,6 +4063,50 @@ module sitka_cfe_tb;
     end
   endtask
 
+  // FILL AFTER AN UNKNOWN SET
+  // Frames of 16 data words end with K28.5 D21.1 D21.6 D21.6, which ends
+  // like an EOF but is none, and then one Idle and one ARB(ff) before the
+  // next SOF. The Idle stands in for the EOF and may be neither deleted nor
+  // repeated, and the ARB(ff) may be repeated but not deleted. Every lane
+  // runs 2.5% slow for 4 us, so that its buffer must insert a unit every
+  // few frames.
+  localparam real UNKNOWN_SLOW_NS = 4000.0;
+
+  task automatic unknown_set_fill();
+    logic [31:0] count;
+    logic [31:0] inserted [16];
+    int seen_inserted [16];
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].set_mode(GEN_FC_OPEN_END);
+    #1000;
+    for (int lane = 0; lane < 16; lane++) begin
+      clear_counters(lane);
+      seen_inserted[lane] = scoreboard[lane].inserted_seen();
+      set_ppm(lane, -25000.0);
+    end
+    #(UNKNOWN_SLOW_NS);
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, 0.0);
+    #2000;
+
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, INS_COUNT, inserted[lane]);
+      seen_inserted[lane] = scoreboard[lane].inserted_seen() - seen_inserted[lane];
+      $display("bench: lane %0d after unknown sets INS_COUNT %0d, seen at egress %0d inserted", lane, inserted[lane],
+               seen_inserted[lane]);
+      if (inserted[lane] == 0 || int'(inserted[lane]) > seen_inserted[lane] + 2
+          || int'(inserted[lane]) < seen_inserted[lane] - 2)
+        fail($sformatf("lane %0d 2.5%% slow on frames ended by an unknown set: INS_COUNT %0d, the egress shows %0d",
+                       lane, inserted[lane], seen_inserted[lane]));
+      for (int register = CV_COUNT; register <= DEL_COUNT; register++) begin
+        read_lane(lane, register, count);
+        if (count != 0)
+          fail($sformatf("lane %0d 2.5%% slow on frames ended by an unknown set: counter %0h reads %0d", lane,
+                         register, count));
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed = 1;
@@ -4085,7 +4130,7 @@ module sitka_cfe_tb;
       "protocol_mix": limit_ns = 90000.0;
       "cold_start": limit_ns = 95000.0;
       "ordered_sets": limit_ns = 230000.0;
-      "frame_faults": limit_ns = 100000.0;
+      "frame_faults": limit_ns = 110000.0;
       "config_link": limit_ns = 150000.0;
       "resets": limit_ns = 130000.0;
       "line_errors": limit_ns = 140000.0;
