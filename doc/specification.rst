@@ -1409,7 +1409,7 @@ down is delivered, and that the outputs are stable while valid and not ready.
        frame data words of valid sub-blocks in neither column (101101 1101
        with 010010 0010, or 111000 0100, or their mirror images), nine code
        groups in all, and two disparity errors, so CV_COUNT and DE_COUNT must
-       read exactly 9 and 2. Last, 8GFC lanes with ARB(ff) or Idle fill and
+       read exactly 9 and 2. Then 8GFC lanes with ARB(ff) or Idle fill and
        GbE lanes, 3,000 to 5,000 ppm off nominal, lose or gain one code
        group. Each must count exactly one loss of sync and no overflow,
        deliver no word with K28.5 in character 1 from 3 us after the slip,
@@ -1417,7 +1417,13 @@ down is delivered, and that the outputs are stable while valid and not ready.
        lanes, 10% or 20% off, on continuous sequences or on idles, sequences
        and frames, slip in the same way. They must keep sync with LOS_COUNT,
        OVF_COUNT and UNF_COUNT at 0 and at most two bad characters, and
-       delete or repeat fill units in both word phases.
+       delete or repeat fill units in both word phases. Last, each FC lane
+       sends the code group of the K28.5 that opens one fill word twice. The
+       aligner sees one word with a comma in both code groups and then its
+       commas in code group 1. A single such word leaves the word phase
+       fixed, so the lane must lose sync once and realign, with CV_COUNT,
+       DE_COUNT and LOS_COUNT at 0, 1 and 1, and deliver no word with K28.5
+       in character 1 from 2.5 us after the repeat.
    * - ``test=resets``
      - Each reset alone in mid-traffic at its minimum length
        (``core_rst_n``, one ``rx_rst_n_n``, LANE_CTRL.lane_reset), a stopped
@@ -1483,7 +1489,12 @@ down is delivered, and that the outputs are stable while valid and not ready.
        clock stepped 5 ns an edge, so that its status transfers start on
        every fourth edge. OVF_COUNT must show the overflow exactly when the
        transfer two edges after the 18th write carries it, and not when a
-       transfer one edge after that write could.
+       transfer one edge after that write could. Last, still stepped, each
+       lane is sent one code violation at the point of its transfer cycle
+       where an earlier one was seen to reach CV_COUNT. The core clock is
+       stopped two edges before the transfer due to carry it, and an rx
+       reset is taken on the next edge. The count was not transferred before
+       the reset, so CV_COUNT must read 0 once the core clock runs again.
    * - ``test=cold_start``
      - Each client type started cold, a forced 8GFC with a lane reset (no
        stale data, no underflow or overflow counted), a change from 4GFC to
@@ -1519,11 +1530,15 @@ down is delivered, and that the outputs are stable while valid and not ready.
        stays out of ``test=workload``, whose clocks must run at the
        signed-off periods for the power check. Then short FC frames with a
        foreign set in every gap must take the protocol from 1 to 0 within
-       eight windows. Last, each lane sends SOFi3, 40 data characters and an
+       eight windows. Then each lane sends SOFi3, 40 data characters and an
        EOFt with a code violation in one of its four characters, followed by
        fill alone at 2.5% fast or slow for 4.5 us. That fill must be deleted
        or repeated, with DEL_COUNT or INS_COUNT matching the egress within 2,
        no loss of sync, overflow or underflow, and CV_COUNT at exactly 1.
+       Last, frames of 16 data words end with K28.5 D21.1 D21.6 D21.6, one
+       Idle and one ARB(ff) before the next SOF, 2.5% slow for 4 us. The
+       Idle stands in for the EOF and may not be repeated. INS_COUNT must be
+       non-zero and match the egress within 2, with the other counters at 0.
 
 The drift times under Elastic buffer are long for simulation. In
 ``test=rate_adapt`` each stream of fill units is held for longer than its

@@ -9,6 +9,7 @@ package cfe_client_gen_pkg;
     GEN_FC_MIN_GAP,             // short frames with the shortest legal gap
     GEN_FC_LINK_UP,             // NOS, OLS, LR, LRR, Idle, then a few frames
     GEN_FC_FILL,                // fill words only
+    GEN_FC_OPEN_END,            // short frames ended by an unknown set, one Idle and one ARB(ff)
     GEN_FC_EVERY_SET,           // every FC ordered set in each 160 words
     GEN_FC_PRIMITIVES,          // long NOS, OLS, LR and LRR sequences in turn
     GEN_GBE_FRAMES,
@@ -161,6 +162,11 @@ package cfe_client_gen_pkg;
     int lost_eof_char = 0;
     int lost_eof_sets = 1100;   // fill sets after it
     int lost_eofs_sent = 0;
+    // The code group of the next K28.5 that opens a fill unit goes out twice,
+    // as a slip that gains a code group at a comma leaves it.
+    int comma_repeats = 0;
+    bit repeat_pending = 0;
+    logic [9:0] repeat_code;
 
     function new(int lane_number, client_ref scoreboard);
       lane = lane_number;
@@ -445,6 +451,15 @@ package cfe_client_gen_pkg;
         end
         GEN_FC_FILL:
           add_fc_gap(16, fill_r_rdy, 0);
+        // The unknown set ends like an EOF, so the Idle after it stands in
+        // for the EOF, and the SOF that follows keeps the ARB(ff).
+        GEN_FC_OPEN_END: begin
+          add_set(fc_sof($urandom_range(0, 7)), 0, 0);
+          add_payload(16);
+          add_set(set4(K28_5, dchar(21, 1), dchar(21, 6), dchar(21, 6)), 0, 0);
+          add_set(fc_idle(), 0, 0);
+          add_set(fc_arb_ff(), 0, 1);
+        end
         GEN_FC_PRIMITIVES: begin
           case (primitive_kind)
             0: add_fc_sequence(fc_nos(), primitive_words);
@@ -748,6 +763,10 @@ package cfe_client_gen_pkg;
     function logic [9:0] next_code();
       char_t c;
       logic [9:0] code;
+      if (repeat_pending) begin
+        repeat_pending = 0;
+        return repeat_code;
+      end
       if (!current_valid || position == int'(current.unit.length))
         start_unit();
       c = current.unit.pattern[9 * position +: 9];
@@ -766,6 +785,12 @@ package cfe_client_gen_pkg;
           rd = enc_rd[rd][c];
         end
       endcase
+      if (comma_repeats > 0 && position == 0 && c == K28_5 && error_kind[0] == 0 && current.unit.repeatable) begin
+        comma_repeats--;
+        repeat_pending = 1;
+        repeat_code = code;
+        slipped += 10;
+      end
       position++;
       return code;
     endfunction
@@ -822,6 +847,12 @@ package cfe_client_gen_pkg;
       escon_sequence = (escon_sequence + 1) % 4;
       sequence_changed = 1;
       sequence_chunks = 0;
+    endfunction
+
+    // One sequence word with a violation in character 1, ahead of the plan.
+    function void bad_word_next();
+      add_word({escon_char(0), K28_5}, 0, 0, 0, SPECIAL_BAD_SECOND);
+      plan.push_front(plan.pop_back());
     endfunction
 
     // The new mode takes over after the frame or gap already planned.

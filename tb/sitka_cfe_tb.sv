@@ -1703,6 +1703,7 @@ module sitka_cfe_tb;
     end
     mixed_column_groups();
     code_group_slip();
+    comma_repeat();
   endtask
 
   // Lanes 12 and 13 carry continuous sequences 20% fast and slow, and lane
@@ -2040,6 +2041,65 @@ module sitka_cfe_tb;
     wait_running(SLIP_LANES, 6000.0);
     for (int lane = 0; lane < 16; lane++)
       if (SLIP_LANES[lane])
+        stream_paused[lane] = 0;
+    #1000;
+  endtask
+
+  // K28.5 SENT TWICE
+  // Each FC lane sends the code group of one K28.5 twice, at the start of a
+  // fill word, as a slip that gains a code group at a comma would. The
+  // aligner sees one word with a comma in both code groups, the second one
+  // a disparity error, and then its commas in code group 1. Only two such
+  // words in a row free the word phase, so the odd words are bad words and
+  // the lane must lose sync once and realign. Blocks go unchecked until an
+  // rx reset has ended the test, as for a slip of one code group.
+  localparam bit [15:0] REPEAT_LANES = 16'h0777;
+  localparam real REPEAT_SETTLE_NS = 2500.0;
+
+  task automatic comma_repeat();
+    logic [31:0] count;
+    logic [31:0] status;
+    int swapped [16];
+    int expected [3] = '{0, 1, 1};
+    int register [3] = '{CV_COUNT, DE_COUNT, LOS_COUNT};
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane]) begin
+        clear_counters(lane);
+        stream_paused[lane] = 1;
+        generator[lane].comma_repeats = 1;
+      end
+    for (int lane = 0; lane < 16; lane++)
+      while (REPEAT_LANES[lane] && generator[lane].comma_repeats != 0)
+        #20;
+    #(REPEAT_SETTLE_NS);
+    for (int lane = 0; lane < 16; lane++)
+      swapped[lane] = swapped_words[lane];
+    #500;
+
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane]) begin
+        for (int i = 0; i < 3; i++) begin
+          read_lane(lane, register[i], count);
+          if (int'(count) != expected[i])
+            fail($sformatf("lane %0d counter %0h reads %0d after one K28.5 sent twice and odd commas, expected %0d", lane,
+                           register[i], count, expected[i]));
+        end
+        read_lane(lane, LANE_STATUS, status);
+        if (!status[1] || !status[6])
+          fail($sformatf("lane %0d LANE_STATUS %08h after one K28.5 sent twice: expected sync and running", lane, status));
+        if (swapped_words[lane] != swapped[lane])
+          fail($sformatf("lane %0d delivered %0d words with K28.5 in character 1 from %0.0f ns after one K28.5 sent twice",
+                         lane, swapped_words[lane] - swapped[lane], REPEAT_SETTLE_NS));
+      end
+
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane])
+        rx_reset_after(lane, 0.0);
+    while (rx_resets_pending())
+      #10;
+    wait_running(REPEAT_LANES, 6000.0);
+    for (int lane = 0; lane < 16; lane++)
+      if (REPEAT_LANES[lane])
         stream_paused[lane] = 0;
     #1000;
   endtask
@@ -2772,6 +2832,7 @@ module sitka_cfe_tb;
     scan_clock_traffic();
     walk_back_restart();
     overflow_write();
+    delta_at_reset();
     traffic_again();
   endtask
 
@@ -3194,6 +3255,83 @@ module sitka_cfe_tb;
 
     for (int lane = 0; lane < 16; lane++)
       rx_period[lane] = saved_period[lane];
+  endtask
+
+  // DELTA PENDING AT AN RX RESET
+  // Counts not yet transferred when an rx reset is taken are lost, also when
+  // the core clock stands still across the reset, so that the core side
+  // sees the lane go down only when its clock returns. A first pass finds
+  // each lane's transfer edges from the edge at which one code violation
+  // reaches CV_COUNT. The second pass sends the same violation a whole
+  // number of transfer periods later, stops the core clock two edges before
+  // the transfer that would carry it and resets the lane on the next edge.
+  localparam int ARRIVAL_EDGES = 16;
+
+  task automatic delta_at_reset();
+    real         saved_period [16];
+    int          sent [16];
+    int          delay [16];
+    bit [15:0]   waiting = 16'hFFFF;
+    logic [31:0] count;
+    for (int lane = 0; lane < 16; lane++) begin
+      saved_period[lane] = rx_period[lane];
+      rx_period[lane] = STEP_NS;
+      read_lane(lane, CV_COUNT, count);
+    end
+
+    // transfer edges
+    for (int lane = 0; lane < 16; lane++) begin
+      sent[lane] = rx_rises[lane];
+      generator[lane].bad_word_next();
+    end
+    for (int step = 0; step < ARRIVAL_EDGES && waiting != 0; step++) begin
+      feed(16'hFFFF, 1);
+      #10;
+      for (int lane = 0; lane < 16; lane++)
+        if (waiting[lane]) begin
+          read_lane(lane, CV_COUNT, count);
+          if (count != 0) begin
+            delay[lane] = rx_rises[lane] - sent[lane];
+            waiting[lane] = 0;
+            if (count != 1 || delay[lane] < 3)
+              fail($sformatf("lane %0d CV_COUNT %0d %0d edges after one code violation was sent", lane, count,
+                             delay[lane]));
+          end
+        end
+    end
+    if (waiting != 0)
+      fail($sformatf("lanes %04h counted no code violation %0d edges after it was sent", waiting, ARRIVAL_EDGES));
+
+    // the same violation whole transfer periods later, then the reset
+    for (int lane = 0; lane < 16; lane++) begin
+      int extra = ((sent[lane] - rx_rises[lane]) % TRANSFER_EDGES + TRANSFER_EDGES) % TRANSFER_EDGES + TRANSFER_EDGES;
+      feed(16'(1 << lane), extra);
+      sent[lane] = rx_rises[lane];
+      generator[lane].bad_word_next();
+    end
+    for (int lane = 0; lane < 16; lane++)
+      if (!waiting[lane] && delay[lane] >= 3)
+        feed(16'(1 << lane), delay[lane] - 2);
+    core_running = 0;
+    #(2.0 * core_period);
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 0;
+      set_cause(lane, CAUSE_RX_RESET, 1);
+    end
+    feed(16'hFFFF, 10);
+    for (int lane = 0; lane < 16; lane++) begin
+      rx_rst_n[lane] = 1;
+      set_cause(lane, CAUSE_RX_RESET, 0);
+    end
+    core_running = 1;
+    #100;
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, CV_COUNT, count);
+      if (count != 0)
+        fail($sformatf("lane %0d CV_COUNT %0d after an rx reset taken one edge before the transfer due to carry its violation, expected 0",
+                       lane, count));
+      rx_period[lane] = saved_period[lane];
+    end
   endtask
 
   task automatic traffic_again();
@@ -3856,6 +3994,7 @@ module sitka_cfe_tb;
     for (int lane = 0; lane < 16; lane++)
       generator[lane].foreign_sets = 0;
     lost_eof_fill();
+    unknown_set_fill();
   endtask
 
   // FILL AFTER A LOST EOF
@@ -3924,6 +4063,50 @@ module sitka_cfe_tb;
     end
   endtask
 
+  // FILL AFTER AN UNKNOWN SET
+  // Frames of 16 data words end with K28.5 D21.1 D21.6 D21.6, which ends
+  // like an EOF but is none, and then one Idle and one ARB(ff) before the
+  // next SOF. The Idle stands in for the EOF and may be neither deleted nor
+  // repeated, and the ARB(ff) may be repeated but not deleted. Every lane
+  // runs 2.5% slow for 4 us, so that its buffer must insert a unit every
+  // few frames.
+  localparam real UNKNOWN_SLOW_NS = 4000.0;
+
+  task automatic unknown_set_fill();
+    logic [31:0] count;
+    logic [31:0] inserted [16];
+    int seen_inserted [16];
+    for (int lane = 0; lane < 16; lane++)
+      generator[lane].set_mode(GEN_FC_OPEN_END);
+    #1000;
+    for (int lane = 0; lane < 16; lane++) begin
+      clear_counters(lane);
+      seen_inserted[lane] = scoreboard[lane].inserted_seen();
+      set_ppm(lane, -25000.0);
+    end
+    #(UNKNOWN_SLOW_NS);
+    for (int lane = 0; lane < 16; lane++)
+      set_ppm(lane, 0.0);
+    #2000;
+
+    for (int lane = 0; lane < 16; lane++) begin
+      read_lane(lane, INS_COUNT, inserted[lane]);
+      seen_inserted[lane] = scoreboard[lane].inserted_seen() - seen_inserted[lane];
+      $display("bench: lane %0d after unknown sets INS_COUNT %0d, seen at egress %0d inserted", lane, inserted[lane],
+               seen_inserted[lane]);
+      if (inserted[lane] == 0 || int'(inserted[lane]) > seen_inserted[lane] + 2
+          || int'(inserted[lane]) < seen_inserted[lane] - 2)
+        fail($sformatf("lane %0d 2.5%% slow on frames ended by an unknown set: INS_COUNT %0d, the egress shows %0d",
+                       lane, inserted[lane], seen_inserted[lane]));
+      for (int register = CV_COUNT; register <= DEL_COUNT; register++) begin
+        read_lane(lane, register, count);
+        if (count != 0)
+          fail($sformatf("lane %0d 2.5%% slow on frames ended by an unknown set: counter %0h reads %0d", lane,
+                         register, count));
+      end
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed = 1;
@@ -3947,11 +4130,11 @@ module sitka_cfe_tb;
       "protocol_mix": limit_ns = 90000.0;
       "cold_start": limit_ns = 95000.0;
       "ordered_sets": limit_ns = 230000.0;
-      "frame_faults": limit_ns = 100000.0;
+      "frame_faults": limit_ns = 110000.0;
       "config_link": limit_ns = 150000.0;
       "resets": limit_ns = 130000.0;
       "line_errors": limit_ns = 140000.0;
-      "egress_backpressure": limit_ns = 80000.0;
+      "egress_backpressure": limit_ns = 90000.0;
       default: limit_ns = 60000.0;
     endcase
     fork
