@@ -295,6 +295,7 @@ module cfe_classify_tb;
 
   initial begin
     int start;
+    int boundary_counts [2];
 
     rx_char = '0;
     rx_sync = 1'b0;
@@ -374,6 +375,35 @@ module cfe_classify_tb;
     #(4.096e3 * 4.0);
     expect_value("restarted clock_stopped", int'(clock_stopped), 0);
     expect_value("restarted client_type", int'(client_type), 2);
+
+    // FC at about 652.5 words a window counts 652 and 653 in turn, which
+    // give FC2G and FC4G, two types one bit 0 apart. The reference checks
+    // the type at every window.
+    mode = FC;
+    rx_half = 6.278 / 2.0;
+    pending.delete();
+    rx_rst = 1'b1;
+    core_rst = 1'b1;
+    rx_sync = 1'b1;
+    repeat (8) @(posedge rx_clk);
+    rx_rst = 1'b0;
+    repeat (8) @(posedge core_clk);
+    core_rst = 1'b0;
+    boundary_counts = '{default: 0};
+    for (int window = 0; window < 12; window++) begin
+      @(posedge u_dut.rate_ready);
+      @(posedge core_clk);
+      if (rate_count == 12'd652 || rate_count == 12'd653) begin
+        boundary_counts[rate_count - 12'd652]++;
+      end
+    end
+    if (boundary_counts[0] < 2 || boundary_counts[1] < 2) begin
+      errors++;
+      $display("ERROR FC at 652.5 words: %0d windows of 652 and %0d of 653 in 12", boundary_counts[0], boundary_counts[1]);
+    end
+    expect_value("FC at 652.5 words rx_protocol", int'(rx_protocol), 1);
+    $display("FC at 652.5 words: %0d windows of 652, %0d of 653, type %0d", boundary_counts[0], boundary_counts[1],
+             client_type);
 
     $display("type filter checked over %0d windows", model_windows);
     if (errors == 0) begin
