@@ -52,9 +52,9 @@ the previous layouts that N2 did not measure again.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | sustained rate per client | 850 Mchar/s | 850 | quad sign-off `bench`, N2 |
-| bench runs on RTL | all pass | 12 of 12 (20 of 20 items) | quad sign-off, N2, afaca22 |
+| bench runs on RTL | all pass | 12 of 12 (20 of 20 items) | quad sign-off `--only bench,mutants`, 5d1f390 |
 | line and branch coverage | 90% | quad 99.8% lines, 99.4% branches; top not finished | N2 |
-| mutants, quad | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (survivors 5, 25, 28) | N2 |
+| mutants, quad | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 25, proven equivalent) | quad sign-off `--only bench,mutants`, 5d1f390 |
 | mutants, top | 26 of 30, 14 of 20 | not finished | N2 (top, partial run) |
 | setup at SS, quad and top | WNS >= 0 | +173.9 ps, +41.2 ps | N2 |
 | hold at every corner, both modes | >= 0 | quad +7.2 ps (FF), top +20.7 ps (FF) | N2 |
@@ -71,7 +71,7 @@ the previous layouts that N2 did not measure again.
 | Gray bus spread and delay | 200 ps, 700 ps | 98.4 ps, 115.9 ps at SS | gray-report, N2 |
 | flat setup and hold, both modes | >= 0 | setup +62.8 ps, hold +7.9 ps (M5: hold -12.9 ps) | flat-timing, N2 (`runs/N2_flat_timing.md`) |
 | hand-off SDCs against sign-off | within 1 ps | within 1 ps in 4 sessions at each level | check-handoff-sdc, N2 |
-| bench time (sign-off's advice) | 40 s | 39.5 s in the quad's run | N2 |
+| bench time (sign-off's advice) | 40 s | 52.7 s in the quad's `--only bench,mutants` run, on a loaded machine (N2: 39.5 s) | 5d1f390 |
 | cells, four quads and the top | 116,000 estimated | 160,428 placed: 4 x 33,939 + 24,672 (M5: 159,497) | N2 |
 
 Figures on paths through a macro are estimates, because `fakeregfile_128x64`
@@ -89,12 +89,18 @@ every run.
   sign-off of both levels with `--record`.
 - The top's `levels`, `power`, `ir` and `record` checks were not run on N2,
   and the top is not signed off. Both misses stand in `signoff/pending`.
-- Survivors: quad 5 (`fc_eof`'s second-character match stuck at 1), 25
-  (bit 0 of `candidate_last` inverted where `type_ready` loads it) and 28
-  (`double_comma` inverted where it sets `double_previous`, a rule that only
-  the aligner's unit bench covers); the top's draw did not finish. None of them was
-  analysed further in this run. The proofs of `runs/E1_mutant_proofs.rst`
-  concern M5's draws and were not run again.
+- Survivor: quad 25 inverts bit 0 of `candidate_last`'s next value in every
+  cycle out of reset. `type_ready` comes once in 4096 cycles at a fixed
+  distance from the clear, so the bit is right whenever it is compared, and
+  the miter `mutant_classify` (task `proof`) proves the copies equal on the
+  current RTL. Quad 5 (`fc_eof`), 28 (`double_comma`) and control 103
+  (`status_start` during rx reset) are caught by `test=frame_faults`,
+  `test=line_errors` and `test=egress_backpressure`. The top's draw was not
+  run again. The bench's runs took 52.7 s in that run, over the sign-off's
+  advice of 40 s. The new phases add about 15 us of simulated time to three
+  runs, under 2 s. The rest of the rise against N2 is taken to be load from
+  other jobs, because the twelve runs repeated one after another on one
+  core took 57.5 s at a load average of 13.
 - The odd-comma phase of `test=line_errors` fails on the old aligner only
   in its rx-reset half; its loss-of-sync half recovers by chance on the old
   aligner too (review C16).
