@@ -296,10 +296,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_design.rpt
 estimate_parasitics -global_routing
 
+# In run P1 the setup repair here met the configuration inputs by taking out
+# 160 buffers, among them the ones that design repair had just put on long
+# input nets, and left ten pins at up to 703 ps of slew. It keeps every
+# buffer now, and design repair runs once more after it.
 global_route -start_incremental
-repair_timing_helper
+repair_timing_helper -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_timing.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_slew.rpt
 estimate_parasitics -global_routing
 
 puts "After late repair:"
