@@ -291,6 +291,35 @@ dict for {name pin} $delay_pins {
 }
 puts "Input delay: [dict size $delay_pins] register pins behind configuration and scan inputs"
 
+# CONSTANT QUAD OUTPUTS
+# csr_rdata[31:16] of the quad are tied low inside it and have no arc in its
+# views, so design repair sees no driver on their nets and leaves them as
+# they are. In run P1 one of them ran unbuffered to a register 220 um away
+# and read 396 ps of slew. Each such net gets a buffer at the quad's pin.
+set index 0
+foreach quad [get_cells -filter "ref_name == cfe_quad"] {
+  foreach pin [get_pins -of_objects $quad -filter "direction == output"] {
+    if { [llength [get_timing_edges -to $pin]] > 0 } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    incr index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+      -buffer_name constant_output_$index -net_name constant_output_${index}_net
+  }
+}
+puts "Constant quad outputs: $index nets buffered at the quad's pin"
+
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_design.rpt
