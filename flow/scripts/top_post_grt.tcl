@@ -294,7 +294,7 @@ puts "Input delay: [dict size $delay_pins] register pins behind configuration an
 # CONSTANT QUAD OUTPUTS
 # csr_rdata[31:16] of the quad are tied low inside it and have no arc in its
 # views, so design repair sees no driver on their nets and leaves them as
-# they are. In run P1 one of them ran unbuffered to a register 220 um away
+# they are. In run Q1 one of them ran unbuffered to a register 220 um away
 # and read 396 ps of slew. Each such net gets a buffer at the quad's pin.
 set index 0
 foreach quad [get_cells -filter "ref_name == cfe_quad"] {
@@ -325,7 +325,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_late_design.rpt
 estimate_parasitics -global_routing
 
-# In run P1 the setup repair here met the configuration inputs by taking out
+# In run Q1 the setup repair here met the configuration inputs by taking out
 # 160 buffers, among them the ones that design repair had just put on long
 # input nets, and left ten pins at up to 703 ps of slew. It keeps every
 # buffer now, and design repair runs once more after it.
