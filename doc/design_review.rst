@@ -562,3 +562,39 @@ to fail on the fault it targets, or with the reason why none can exist.
      - ``test=line_errors``, groups in neither column (CV_COUNT and
        DE_COUNT exact), and the decoder's unit bench over all 1024 groups
        at both disparities
+   * - C20
+     - serious
+     - N2's quad failed sign-off on slew. Two placement buffers on the
+       elastic buffers' read select drove 113 and 121 loads and read
+       336 ps once routed (limit 320 ps), where the global-route estimate
+       had met the flow's 256 ps target.
+     - The quad's design repair has a fanout limit of 48 loads (a
+       flow-only line in its SDC), so such trees are split before routing.
+       The worst slew in Q1 is 243 ps.
+     - the quad's ``electrical`` on Q1 (``runs/Q1_slew_fixes.rst``)
+   * - C21
+     - serious
+     - The top's late repair at global route can undo its own slew repair.
+       In Q1's first top build the setup repair met the configuration
+       inputs by taking out 160 buffers, and ten pins were left at up to
+       703 ps. The quad outputs tied low inside the quad (``csr_rdata``
+       bits 31 to 16) have no arc in its views, so design repair never
+       buffers their nets, and one ran 220 um unbuffered (396 ps).
+     - The late setup repair keeps every buffer, and design repair runs
+       once more after it. Every quad output without an arc gets a BUFx4
+       at the quad's pin.
+     - the top's global-route log and ``electrical`` on Q1
+   * - C22
+     - moderate
+     - Flat timing of Q1 misses hold by 0.9 and 0.4 ps at FF in the shift
+       mode on ``rx_data_15[5]`` and ``[6]`` into quad 3, and sign-off at
+       both levels passes. In shift, ``scan_clk`` reaches the quads' lane
+       clock muxes through a top placement buffer and the quad's BUFx2
+       input buffer (158 ps at FF), so those registers are clocked 92 ps
+       after the flat mean arrival, and the quad's hold buffers on the
+       input cover all but 0.9 ps.
+     - Open. The D pin is not selected while the chains shift, so the
+       miss matters for capture cycles only. The mend is a few picoseconds
+       more hold margin on the quad's ``rx_data`` inputs (a flow-only
+       target in its SDC), which needs a new layout of both levels.
+     - ``flat-timing`` on Q1 (``runs/Q1_flat_timing.md``)

@@ -289,6 +289,18 @@ clocks and placement parasitics. A record of each run sits beside this file.
      - 0 (router), quad drc pass
      - quad 5,298 (33,939 cells)
      - commits fdcbfaf and afaca22, clean clone
+   * - Q1
+     - both
+     - GDS from a fresh clone of 697111b (the quad's fanout limit), the
+       top again from global route after its late-repair fixes; SIGNOFF
+       PASS at both levels; flat hold misses by 0.9 ps in shift
+     - 0 (worst +197 quad, +24 top)
+     - 0
+     - +6.6 quad, +19.5 top, flat -0.9
+     - 0
+     - 0 (router), drc pass at both levels
+     - quad 5,278 (33,942 cells), top 3,285 (25,068 cells)
+     - commits 697111b to 62b86df, clean clone
    * - V1
      - both
      - timing views of R3 and R10 checked; the top's clock tree paths
