@@ -107,7 +107,12 @@ lists every run.
   settings alone move a count by half. The estimate itself was low (see the
   last row of the table and the specification, Size estimate).
 - Release 1.0 (`signoff run --release` at both levels) has not been run.
-- The layouts come from full flow runs; no ECO scripts are in the tree.
+- The layouts come from full flow runs. `eco/quad_slew/` keeps the slew
+  ECO that was tried on N2's routed quad and dropped, because the detailed
+  router began to route the whole block again (`runs/N2_lane_fixes.rst`).
+  It runs at commit afaca22, with `quad_eco.tcl` copied to `flow/scripts/`
+  and `flow_mk.patch` applied, as `make quad-eco`. Nothing in the build or
+  CI calls it.
 
 ## Tools
 
