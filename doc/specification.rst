@@ -1431,10 +1431,19 @@ down is delivered, and that the outputs are stable while valid and not ready.
        an access in the first cycle after each reset ends. ``eg_valid``,
        ``cfg_req_ready`` and ``cfg_rsp_valid`` are 0 from the moment
        ``core_rst_n`` falls, also with ``core_clk`` stopped. LANE_STATUS
-       never shows the EB running while the lane is down. Last, every rx
+       never shows the EB running while the lane is down. Then every rx
        clock stops once its lane has a valid rate, and within 9 us each lane
        must show ``[0]`` and ``[7]`` set and ``[6]`` clear. Each lane must
-       run again with ``clock_stopped`` clear once its clock returns.
+       run again with ``clock_stopped`` clear once its clock returns. At the
+       end, lane 0 is held down by LANE_CTRL.lane_reset, its ``rx_clk`` is
+       stopped in HOLD and a LANE_CTRL write releases it, so its core side
+       stays in WAIT. A second cause then arrives, either ``core_rst_n``
+       reaching the lane in each of cycles 1 to 4 after the release (one
+       cycle later if the reset path has all three stages of the reset
+       table), or a lane_reset write at the closest spacing the link allows
+       and 1 to 3 cycles later. LANE_STATUS ``[0]`` must read 1 while the
+       cause waits, and the lane must run and deliver once its clock
+       returns.
    * - ``test=reset_stress``
      - Resets at their minimum lengths, alone and together, asserted at
        every cycle offset within a reset handshake and a status transfer,

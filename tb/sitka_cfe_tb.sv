@@ -2193,6 +2193,7 @@ module sitka_cfe_tb;
     config_sweep(200000.0, 0, 1);
     config_sweep(0.0, 1, 1);
     config_sweep(200000.0, 1, 0);
+    wait_sweep();
   endtask
 
   // BLOCKS LEFT AFTER AN RX RESET
@@ -2323,6 +2324,128 @@ module sitka_cfe_tb;
     $display("bench: configuration sweep at %0.0f ppm%s ending at %0.0f ns: %0d fill units deleted", ppm, note, now(), count);
     if (ppm > 0.0 && count == 0)
       fail($sformatf("lane 0 deleted no fill unit in the configuration sweep at %0.0f ppm", ppm));
+  endtask
+
+  // CAUSES IN WAIT
+  // Lane 0 is held down by lane_reset, its rx_clk is stopped in HOLD, and a
+  // LANE_CTRL write releases it, so the core side stays in WAIT until the
+  // clock returns. A second cause then lands at a set cycle from the release
+  // and must wait there. LANE_STATUS [0] must read 1 while it waits, and the
+  // lane must run and deliver once the clock is back. By the reset table
+  // the lane's core side enters DOWN on the second or third edge after
+  // core_rst_n falls (the quad's input register, then at most one stage
+  // more). A fall just after edge E0 - 2 + offset, where edge E0 ends DOWN,
+  // therefore reaches the lane in cycle offset or offset + 1 of WAIT. A fall
+  // one edge earlier could still meet DOWN and is left out. The second
+  // write comes at the closest spacing the link allows and 1 to 3 cycles
+  // later.
+  localparam int RELEASE_EDGES = 8;     // write taken to the edge that ends DOWN (the interface, Register bus timing)
+
+  function automatic cfg_word_t lane_ctrl_word(int lane, bit hold);
+    return '{data: 32'((lane_force[lane] << 1) | int'(hold)), last: 1'b1};
+  endfunction
+
+  // Queues a LANE_CTRL write, taken at cycle at or as soon as the link is
+  // free if at is 0, and returns the cycle of its last word.
+  task automatic lane_ctrl_at(int lane, bit hold, longint at, output longint taken);
+    longint previous = request_done_cycle;
+    if (at != 0)
+      while (cycle < at - 3)
+        next_cycle();
+    request_queue.push_back('{data: header(2'b10, next_tag, lane_address(lane, LANE_CTRL)), last: 1'b0});
+    request_queue.push_back(lane_ctrl_word(lane, hold));
+    next_tag++;
+    do
+      next_cycle();
+    while (request_done_cycle == previous && core_rst_n);
+    taken = request_done_cycle;
+    if (at != 0 && taken != at)
+      fail($sformatf("lane %0d LANE_CTRL write taken at cycle %0d, the bench aimed at %0d", lane, taken, at));
+  endtask
+
+  task automatic collect_responses(int packets);
+    longint start = cycle;
+    while (packets > 0 && cycle - start < 200) begin
+      next_cycle();
+      while (response_queue.size() > 0)
+        if (response_queue.pop_front().last)
+          packets--;
+    end
+    if (packets > 0)
+      fail($sformatf("%0d LANE_CTRL responses missing in the WAIT sweep", packets));
+  endtask
+
+  // Holds lane 0 down, stops its clock in HOLD and releases it
+  task automatic release_stopped(output longint released);
+    longint taken;
+    write_lane_ctrl(0, 1);
+    #100;
+    rx_running[0] = 0;
+    #10;
+    lane_ctrl_at(0, 0, 0, taken);
+    released = taken + RELEASE_EDGES;
+  endtask
+
+  task automatic expect_waiting(string cause);
+    logic [31:0] status;
+    read_lane(0, LANE_STATUS, status);
+    if (!status[0] || status[6])
+      fail($sformatf("lane 0 LANE_STATUS %08h with %s waiting in WAIT: expected [0] set, not running", status, cause));
+  endtask
+
+  task automatic wait_sweep();
+    longint released;
+    longint taken;
+    int     spacing = 0;
+    int     cycles [$];
+    // frames with the shortest gap, so that a block after each release is
+    // known as one
+    set_ppm(0, 0.0);
+    generator[0].set_mode(GEN_FC_MIN_GAP);
+    lane_force[0] = FC8G;
+    write_lane_ctrl(0, 0);
+    wait_running(16'h0001, 3000.0, 1);
+
+    // core reset
+    for (int offset = 1; offset <= 4; offset++) begin
+      release_stopped(released);
+      while (cycle < released - 2 + offset)
+        next_cycle();
+      assert_core_reset();
+      repeat (8)
+        @(posedge core_clk);
+      release_first_read();
+      set_cause(0, CAUSE_LANE_RESET, 0);
+      lane_force[0] = 0;
+      expect_waiting($sformatf("a core reset from cycle %0d or %0d after the release", offset, offset + 1));
+      lane_force[0] = FC8G;
+      cfg_write(lane_address(0, LANE_CTRL), 32'(FC8G << 1));
+      rx_running[0] = 1;
+      wait_running(16'h0001, 3000.0, 1);
+      wait_delivering(0, 4000.0);
+      if (drain_open[0])
+        return;
+    end
+
+    // second LANE_CTRL write
+    for (int extra = 0; extra < 4; extra++) begin
+      release_stopped(released);
+      lane_ctrl_at(0, 1, (extra == 0) ? 0 : released - RELEASE_EDGES + spacing + extra, taken);
+      if (extra == 0)
+        spacing = int'(taken - released + RELEASE_EDGES);
+      cycles.push_back(int'(taken - released + RELEASE_EDGES));
+      collect_responses(2);
+      expect_waiting($sformatf("lane_reset written %0d cycles after the release", taken - released + RELEASE_EDGES));
+      rx_running[0] = 1;
+      #100;
+      write_lane_ctrl(0, 0);
+      wait_running(16'h0001, 3000.0, 1);
+      wait_delivering(0, 4000.0);
+      if (drain_open[0])
+        return;
+    end
+    #500;
+    $display("bench: WAIT sweep ending at %0.0f ns, lane_reset in cycles %p after the release", now(), cycles);
   endtask
 
   // STOPPED CLOCK ON EVERY LANE
@@ -4132,7 +4255,7 @@ module sitka_cfe_tb;
       "ordered_sets": limit_ns = 230000.0;
       "frame_faults": limit_ns = 110000.0;
       "config_link": limit_ns = 150000.0;
-      "resets": limit_ns = 130000.0;
+      "resets": limit_ns = 150000.0;
       "line_errors": limit_ns = 140000.0;
       "egress_backpressure": limit_ns = 90000.0;
       default: limit_ns = 60000.0;
