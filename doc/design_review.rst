@@ -491,12 +491,28 @@ to fail on the fault it targets, or with the reason why none can exist.
        !rx_down_core`` stuck at 0), which brings back the fault of C1 for
        a cause in the second cycle after a release, and LANE_STATUS
        ``[0]`` without ``core_pending``, which shows 0 while a cause waits.
-     - Open. The LANE_CTRL sweep places its writes 1 ns apart across the
-       reset, but not relative to the release cycle, and it reads
-       LANE_STATUS only after the lane has settled. A sweep that counts
-       core cycles from the release and reads LANE_STATUS inside WAIT is
-       needed.
-     - none yet (survivors 1 and 20 of the top's default draw on c2e887d)
+     - The LANE_CTRL sweep of C1 placed its writes 1 ns apart across the
+       reset, but not relative to the release cycle, and read LANE_STATUS
+       only after the lane had settled. A WAIT sweep now ends
+       ``test=resets``. Lane 0 is held down by lane_reset, its ``rx_clk``
+       is stopped in HOLD and a LANE_CTRL write releases it, so the core
+       side stays in WAIT. With a running ``rx_clk`` the first mutant fails
+       only when no ``rx_clk`` edge falls in its two cycles out of DOWN,
+       and the stopped clock makes that certain. The write takes effect on
+       edge 7 after its last word is taken (the interface, Register bus
+       timing), so DOWN ends on edge 8. A second cause then comes in a
+       counted cycle, either ``core_rst_n`` reaching the lane in cycles 1
+       to 4 (one later if its path has all three stages of the reset
+       table), or a second lane_reset write at the closest spacing of the
+       link (14 cycles) and up to 3 cycles later. LANE_STATUS ``[0]`` is
+       read while the cause waits, and after the clock returns the lane
+       must run and deliver a block sent after the release.
+     - ``test=resets``, WAIT sweep. A copy of the RTL with WAIT ended after
+       one cycle fails in the first trial (lane 0 not running 3 us later,
+       LANE_STATUS ``00000031`` as in C1), and a copy without
+       ``core_pending`` in ``[0]`` fails at every read while a cause waits
+       (LANE_STATUS ``00003000`` after the core reset, ``00003030`` after
+       the write)
    * - C15
      - serious
      - Flat timing of M5 (both netlists, each quad's parasitics under its
