@@ -84,8 +84,12 @@ lists every run.
 - Survivors of the top's draw on 62b86df: 1 and 20 (the lane's WAIT logic,
   review C14), 9 (bit 1 of the quad arbiter's `last` inverted in every
   cycle), 100 (`twin_previous` also set in LOSS) and 110 (the lane counters
-  cleared to 1 at reset). Both levels pass the mutant bar, but none of
-  these has a test that catches it yet. The quad's one survivor, 25,
+  cleared to 1 at reset). Both levels pass the mutant bar. A WAIT sweep
+  added to `test=resets` after the sign-off runs catches 1 and 20 in
+  copies of the RTL with each change made by hand, and `make bench` passes
+  all twelve runs with it, but sign-off's draw has not been run on that
+  bench, so the figures above are those of the signed-off bench. 9, 100
+  and 110 have no test that catches them yet. The quad's one survivor, 25,
   inverts bit 0 of `candidate_last`'s next value in every cycle, and
   `type_ready` comes an even number of cycles after the clear and after
   each other, so the compared value never differs; the miter
