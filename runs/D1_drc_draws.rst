@@ -132,3 +132,28 @@ free their cores for the mutant draws. At the top, the default draw of the
 final sign-off run and seeds 2 and 3 (2181 s on four cores and 2786 s on
 three) all passed. 9 of the quad's 90 squares of M5 and about 486 of the
 top's about 803 have not been through the deck.
+
+The layouts of run Q1
+---------------------
+
+Q1 rebuilt both levels again. On its quad the default draw of the
+sign-off run and seeds 2 to 6 (``--only drc --seed N``, four cores each,
+430 to 550 s a draw) were placed back on the grid by
+``scripts/drc_windows.py``:
+
+=========  ==============  ===========  ==============
+draw       cuts in notch   new squares  squares so far
+=========  ==============  ===========  ==============
+default    0               36           36
+2          0               22           58
+3          0               13           71
+4          0               11           82
+5          0               1            83
+6          0               1            84
+=========  ==============  ===========  ==============
+
+Every draw passed with 0 judged violations. The draws had nearly stopped
+adding, and 6 of the quad's 90 squares of Q1 have not been through the
+deck. At the top only the default
+draw of the sign-off run was made (203 of 1012 windows, passed), so most
+of the top's squares of Q1 have not been through the deck.

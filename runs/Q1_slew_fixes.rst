@@ -147,5 +147,6 @@ levels. ``runs/Q1_flat_timing.md``, ``runs/Q1_clock_report.md`` and
 ``make handoff`` then wrote the package of both levels from the same
 layouts; its MANIFEST names commit 62b86df, marked dirty because the
 sign-off runs had just rewritten ``runs/signoff.csv``, and PASS for both
-levels. DRC was judged on the default draws of windows only (36 of the
-quad's 90, 203 of the top's 1012), apart from the quad draw noted below.
+levels. DRC was judged on the top's default draw of 203 of its 1012 windows, and
+on the quad's default draw and seeds 2 to 6, which saw 84 of its 90
+squares (``runs/D1_drc_draws.rst``). Every draw passed.

@@ -100,9 +100,10 @@ lists every run.
 - The odd-comma phase of `test=line_errors` fails on the old aligner only
   in its rx-reset half; its loss-of-sync half recovers by chance on the old
   aligner too (review C16).
-- DRC is judged on drawn windows: the default draws saw 36 of the quad's
-  90 squares and 203 of the top's 1012 on Q1, and the further draws of
-  `runs/D1_drc_draws.rst` (review C13) were made on earlier layouts.
+- DRC is judged on drawn windows (review C13). On Q1 the quad's default
+  draw and seeds 2 to 6 saw 84 of its 90 squares, and the top's default
+  draw 203 of its 1012 windows, all passing (`runs/D1_drc_draws.rst`).
+  The rest has not been through the deck.
 - Power-up: `core_rst_n` must outlast 8 cycles of every rx clock with its rx
   reset low (review C8); a lane without a running rx clock at power-up is
   undefined until its first rx reset.
