@@ -1495,6 +1495,11 @@ down is delivered, and that the outputs are stable while valid and not ready.
        stopped two edges before the transfer due to carry it, and an rx
        reset is taken on the next edge. The count was not transferred before
        the reset, so CV_COUNT must read 0 once the core clock runs again.
+       Once traffic is back, lanes 0 to 3 restart on one rx clock and one
+       word stream at 8GFC, so that all four finish each block in the same
+       cycle and the arbiter takes them in one rotation. Over 64 blocks
+       with ``eg_ready`` at 1, every pair of neighbouring clients of quad 0
+       but at most one must leave egress in consecutive cycles.
    * - ``test=cold_start``
      - Each client type started cold, a forced 8GFC with a lane reset (no
        stale data, no underflow or overflow counted), a change from 4GFC to

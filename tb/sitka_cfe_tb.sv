@@ -2834,6 +2834,7 @@ module sitka_cfe_tb;
     overflow_write();
     delta_at_reset();
     traffic_again();
+    arbiter_order();
   endtask
 
   // EXACT FILL
@@ -4105,6 +4106,114 @@ module sitka_cfe_tb;
                          register, count));
       end
     end
+  endtask
+
+  // ARBITER ORDER OF QUAD 0
+  // Lanes 0 to 3 are restarted on one train of clock edges and carry the
+  // same words, so all four finish each block in the same core cycle. The
+  // arbiter then takes them in one fixed rotation every round. With
+  // eg_ready held at 1 each client keeps its calendar slot, so neighbouring
+  // lanes leave egress in consecutive cycles, except for the one pair that
+  // the rotation splits, whose second lane can reach the buffer after its
+  // slot has passed.
+  localparam int ORDER_BLOCKS = 64;     // blocks of each lane under watch
+
+  bit     order_watch = 0;
+  longint order_last [4];
+  int     order_count [4];
+  int     order_splits [4];
+
+  // Sampled at the falling edge, where eg_valid and eg_ready hold the values
+  // of the next rising edge.
+  always @(negedge core_clk)
+    if (order_watch && eg_valid && eg_ready && eg_client < 4) begin
+      int lane = int'(eg_client);
+      if (lane > 0 && order_last[lane - 1] >= 0 && cycle - order_last[lane - 1] != 1)
+        order_splits[lane]++;
+      order_last[lane] = cycle;
+      order_count[lane]++;
+    end
+
+  task automatic arbiter_order();
+    real saved_period [4];
+    int  split_pairs = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      stream_paused[lane] = 1;
+      scoreboard[lane].mark_break(1);
+      rx_running[lane] = 0;
+      saved_period[lane] = rx_period[lane];
+    end
+    #20;
+
+    // one word stream on all four
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_period[lane] = NOMINAL_NS[FC8G];
+      generator[lane].plan.delete();
+      generator[lane].current_valid = 0;
+      generator[lane].bits = '0;
+      generator[lane].nbits = 0;
+      generator[lane].slipped = 0;
+      generator[lane].plain_data = 1;
+      generator[lane].rd = 0;
+      line_words[lane].delete();
+      repeat (RESET_EDGES + 3)
+        line_words[lane].push_back(encode_word(lane, K28_5, dchar(21, 4)));
+      repeat (16) begin
+        line_words[lane].push_back(encode_word(lane, K28_5, dchar(21, 4)));
+        line_words[lane].push_back(encode_word(lane, dchar(21, 5), dchar(21, 5)));
+      end
+    end
+
+    // clocks restarted together under reset
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_rst_n[lane] = 0;
+      set_cause(lane, CAUSE_RX_RESET, 1);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      rx_running[lane] = 1;
+    repeat (RESET_EDGES)
+      @(posedge rx_clk[0]);
+    @(negedge rx_clk[0]);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_rst_n[lane] = 1;
+      set_cause(lane, CAUSE_RX_RESET, 0);
+    end
+    eg_ready_percent = 100;
+    wait_running(16'h000F, 6000.0);
+    #1000;
+
+    // egress cycles of each round
+    for (int lane = 0; lane < 4; lane++) begin
+      order_last[lane] = -1;
+      order_count[lane] = 0;
+      order_splits[lane] = 0;
+    end
+    order_watch = 1;
+    #(ORDER_BLOCKS * 8.0 * NOMINAL_NS[FC8G] + 100.0);
+    order_watch = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (order_count[lane] < ORDER_BLOCKS - 2)
+        fail($sformatf("client %0d delivered %0d blocks in %0d block times on one stream with lanes 0 to 3",
+                       lane, order_count[lane], ORDER_BLOCKS));
+    for (int lane = 1; lane < 4; lane++)
+      if (order_splits[lane] != 0)
+        split_pairs++;
+    $display("bench: quad 0 lanes in step, %0d blocks each, clients 1 to 3 apart from the one before in %0d, %0d and %0d",
+             order_count[0], order_splits[1], order_splits[2], order_splits[3]);
+    if (split_pairs > 1)
+      fail($sformatf("quad 0: blocks finished in one cycle by lanes 0 to 3 left egress out of round-robin order, clients 1, 2 and 3 apart from the client before in %0d, %0d and %0d of %0d blocks",
+                     order_splits[1], order_splits[2], order_splits[3], order_count[0]));
+
+    // own streams again
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_period[lane] = saved_period[lane];
+      generator[lane].plain_data = 0;
+    end
+    wait_running(16'h000F, 6000.0);
+    #1000;
+    for (int lane = 0; lane < 4; lane++)
+      stream_paused[lane] = 0;
+    #2000;
   endtask
 
   // MAIN
