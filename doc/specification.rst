@@ -1390,6 +1390,11 @@ down is delivered, and that the outputs are stable while valid and not ready.
        which no checker counts. Seven FC Idle sets in its first window must
        leave the protocol at 0, and eight must declare FC. Four bad words
        three good words apart must then cost exactly one loss of sync.
+       Lane 13 is then reset and holds sync at offset 10 until four bad
+       words drop it. One extra code group in the comma-free words that
+       follow moves its commas to offset 0, where it locks on K28.5 D21.4
+       and sees a single word with commas in both code groups. Four odd
+       words must then cost a second loss of sync, so LOS_COUNT reads 2.
        Next, each FC lane gets the same four bad words with the fourth in
        the second word of an R_RDY after an EOF, so that sync drops right
        after the first word of an Idle, and comma-free data then drains the

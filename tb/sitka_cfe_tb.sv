@@ -1526,6 +1526,7 @@ module sitka_cfe_tb;
       generator[lane].plain_data = 0;
     wait_running(16'hFFFF, 6000.0);
     #1000;
+    lock_offset_move();
     idle_before_loss();
     word_phase_faults();
   endtask
@@ -4213,6 +4214,94 @@ module sitka_cfe_tb;
     #1000;
     for (int lane = 0; lane < 4; lane++)
       stream_paused[lane] = 0;
+    #2000;
+  endtask
+
+  // LOCK AT A NEW OFFSET
+  // Lane 13 holds sync at offset 10 and loses it on four bad words. One
+  // extra code group in the comma-free words that follow moves its commas
+  // to offset 0, where it locks on K28.5 D21.4, a comma in code group 0
+  // alone, sends a single K28.5 K28.5 word and reaches SYNC. Four odd words
+  // (D21.5 K28.5) then follow. Only one word with commas in both code
+  // groups has arrived since LOSS, so the word phase is still fixed and the
+  // odd words must cost a second loss of sync.
+  localparam int MOVE_LANE = 13;
+
+  logic [9:0] move_groups [$];
+
+  function automatic void move_char(char_t c);
+    move_groups.push_back(enc_code[generator[MOVE_LANE].rd][c]);
+    generator[MOVE_LANE].rd = enc_rd[generator[MOVE_LANE].rd][c];
+  endfunction
+
+  function automatic void move_word(char_t first, char_t second);
+    move_char(first);
+    move_char(second);
+  endfunction
+
+  task automatic lock_offset_move();
+    char_t       d21_4 = dchar(21, 4);
+    char_t       d21_5 = dchar(21, 5);
+    logic [31:0] count;
+    read_lane(MOVE_LANE, LOS_COUNT, count);
+    stream_paused[MOVE_LANE] = 1;
+    scoreboard[MOVE_LANE].mark_break(1);
+    generator[MOVE_LANE].plan.delete();
+    generator[MOVE_LANE].current_valid = 0;
+    generator[MOVE_LANE].bits = '0;
+    generator[MOVE_LANE].nbits = 0;
+    generator[MOVE_LANE].slipped = 0;
+
+    // offset 10, after one leading code group
+    move_groups.delete();
+    move_char(d21_5);
+    repeat (16)
+      move_word(d21_5, d21_5);
+    repeat (24) begin
+      move_word(K28_5, d21_4);
+      move_word(d21_5, d21_5);
+    end
+
+    // four bad words, then comma-free words and the extra code group
+    repeat (4) begin
+      move_groups.push_back(generator[MOVE_LANE].rd ? 10'h3FF : 10'h000);
+      move_char(d21_5);
+    end
+    repeat (12)
+      move_word(d21_5, d21_5);
+    move_char(d21_5);
+
+    // offset 0
+    move_word(K28_5, d21_4);
+    move_word(K28_5, K28_5);
+    move_word(K28_5, d21_4);
+    repeat (6) begin
+      move_word(d21_5, d21_5);
+      move_word(K28_5, d21_4);
+    end
+    repeat (4)
+      move_word(d21_5, K28_5);
+    repeat (24) begin
+      move_word(K28_5, d21_4);
+      move_word(d21_5, d21_5);
+    end
+
+    line_words[MOVE_LANE].delete();
+    for (int i = 0; i + 1 < move_groups.size(); i += 2)
+      line_words[MOVE_LANE].push_back({move_groups[i + 1], move_groups[i]});
+    rx_reset_after(MOVE_LANE, 0.0);
+    while (line_words[MOVE_LANE].size() != 0)
+      #20;
+    #500;
+    read_lane(MOVE_LANE, LOS_COUNT, count);
+    if (count != 2)
+      fail($sformatf("lane %0d LOS_COUNT %0d after a move from offset 10 to 0, one word with commas in both code groups and four odd words, expected 2",
+                     MOVE_LANE, count));
+
+    // frames again
+    wait_running(16'(1 << MOVE_LANE), 6000.0);
+    #1000;
+    stream_paused[MOVE_LANE] = 0;
     #2000;
   endtask
 
