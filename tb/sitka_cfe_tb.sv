@@ -1526,6 +1526,7 @@ module sitka_cfe_tb;
       generator[lane].plain_data = 0;
     wait_running(16'hFFFF, 6000.0);
     #1000;
+    lock_offset_move();
     idle_before_loss();
     word_phase_faults();
   endtask
@@ -2957,6 +2958,7 @@ module sitka_cfe_tb;
     overflow_write();
     delta_at_reset();
     traffic_again();
+    arbiter_order();
   endtask
 
   // EXACT FILL
@@ -4228,6 +4230,202 @@ module sitka_cfe_tb;
                          register, count));
       end
     end
+  endtask
+
+  // ARBITER ORDER OF QUAD 0
+  // Lanes 0 to 3 are restarted on one train of clock edges and carry the
+  // same words, so all four finish each block in the same core cycle. The
+  // arbiter then takes them in one fixed rotation every round. With
+  // eg_ready held at 1 each client keeps its calendar slot, so neighbouring
+  // lanes leave egress in consecutive cycles, except for the one pair that
+  // the rotation splits, whose second lane can reach the buffer after its
+  // slot has passed.
+  localparam int ORDER_BLOCKS = 64;     // blocks of each lane under watch
+
+  bit     order_watch = 0;
+  longint order_last [4];
+  int     order_count [4];
+  int     order_splits [4];
+
+  // Sampled at the falling edge, where eg_valid and eg_ready hold the values
+  // of the next rising edge.
+  always @(negedge core_clk)
+    if (order_watch && eg_valid && eg_ready && eg_client < 4) begin
+      int lane = int'(eg_client);
+      if (lane > 0 && order_last[lane - 1] >= 0 && cycle - order_last[lane - 1] != 1)
+        order_splits[lane]++;
+      order_last[lane] = cycle;
+      order_count[lane]++;
+    end
+
+  task automatic arbiter_order();
+    real saved_period [4];
+    int  split_pairs = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      stream_paused[lane] = 1;
+      scoreboard[lane].mark_break(1);
+      rx_running[lane] = 0;
+      saved_period[lane] = rx_period[lane];
+    end
+    #20;
+
+    // one word stream on all four
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_period[lane] = NOMINAL_NS[FC8G];
+      generator[lane].plan.delete();
+      generator[lane].current_valid = 0;
+      generator[lane].bits = '0;
+      generator[lane].nbits = 0;
+      generator[lane].slipped = 0;
+      generator[lane].plain_data = 1;
+      generator[lane].rd = 0;
+      line_words[lane].delete();
+      repeat (RESET_EDGES + 3)
+        line_words[lane].push_back(encode_word(lane, K28_5, dchar(21, 4)));
+      repeat (16) begin
+        line_words[lane].push_back(encode_word(lane, K28_5, dchar(21, 4)));
+        line_words[lane].push_back(encode_word(lane, dchar(21, 5), dchar(21, 5)));
+      end
+    end
+
+    // clocks restarted together under reset
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_rst_n[lane] = 0;
+      set_cause(lane, CAUSE_RX_RESET, 1);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      rx_running[lane] = 1;
+    repeat (RESET_EDGES)
+      @(posedge rx_clk[0]);
+    @(negedge rx_clk[0]);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_rst_n[lane] = 1;
+      set_cause(lane, CAUSE_RX_RESET, 0);
+    end
+    eg_ready_percent = 100;
+    wait_running(16'h000F, 6000.0);
+    #1000;
+
+    // egress cycles of each round
+    for (int lane = 0; lane < 4; lane++) begin
+      order_last[lane] = -1;
+      order_count[lane] = 0;
+      order_splits[lane] = 0;
+    end
+    order_watch = 1;
+    #(ORDER_BLOCKS * 8.0 * NOMINAL_NS[FC8G] + 100.0);
+    order_watch = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (order_count[lane] < ORDER_BLOCKS - 2)
+        fail($sformatf("client %0d delivered %0d blocks in %0d block times on one stream with lanes 0 to 3",
+                       lane, order_count[lane], ORDER_BLOCKS));
+    for (int lane = 1; lane < 4; lane++)
+      if (order_splits[lane] != 0)
+        split_pairs++;
+    $display("bench: quad 0 lanes in step, %0d blocks each, clients 1 to 3 apart from the one before in %0d, %0d and %0d",
+             order_count[0], order_splits[1], order_splits[2], order_splits[3]);
+    if (split_pairs > 1)
+      fail($sformatf("quad 0: blocks finished in one cycle by lanes 0 to 3 left egress out of round-robin order, clients 1, 2 and 3 apart from the client before in %0d, %0d and %0d of %0d blocks",
+                     order_splits[1], order_splits[2], order_splits[3], order_count[0]));
+
+    // own streams again
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_period[lane] = saved_period[lane];
+      generator[lane].plain_data = 0;
+    end
+    wait_running(16'h000F, 6000.0);
+    #1000;
+    for (int lane = 0; lane < 4; lane++)
+      stream_paused[lane] = 0;
+    #2000;
+  endtask
+
+  // LOCK AT A NEW OFFSET
+  // Lane 13 holds sync at offset 10 and loses it on four bad words. One
+  // extra code group in the comma-free words that follow moves its commas
+  // to offset 0, where it locks on K28.5 D21.4, a comma in code group 0
+  // alone, sends a single K28.5 K28.5 word and reaches SYNC. Four odd words
+  // (D21.5 K28.5) then follow. Only one word with commas in both code
+  // groups has arrived since LOSS, so the word phase is still fixed and the
+  // odd words must cost a second loss of sync.
+  localparam int MOVE_LANE = 13;
+
+  logic [9:0] move_groups [$];
+
+  function automatic void move_char(char_t c);
+    move_groups.push_back(enc_code[generator[MOVE_LANE].rd][c]);
+    generator[MOVE_LANE].rd = enc_rd[generator[MOVE_LANE].rd][c];
+  endfunction
+
+  function automatic void move_word(char_t first, char_t second);
+    move_char(first);
+    move_char(second);
+  endfunction
+
+  task automatic lock_offset_move();
+    char_t       d21_4 = dchar(21, 4);
+    char_t       d21_5 = dchar(21, 5);
+    logic [31:0] count;
+    read_lane(MOVE_LANE, LOS_COUNT, count);
+    stream_paused[MOVE_LANE] = 1;
+    scoreboard[MOVE_LANE].mark_break(1);
+    generator[MOVE_LANE].plan.delete();
+    generator[MOVE_LANE].current_valid = 0;
+    generator[MOVE_LANE].bits = '0;
+    generator[MOVE_LANE].nbits = 0;
+    generator[MOVE_LANE].slipped = 0;
+
+    // offset 10, after one leading code group
+    move_groups.delete();
+    move_char(d21_5);
+    repeat (16)
+      move_word(d21_5, d21_5);
+    repeat (24) begin
+      move_word(K28_5, d21_4);
+      move_word(d21_5, d21_5);
+    end
+
+    // four bad words, then comma-free words and the extra code group
+    repeat (4) begin
+      move_groups.push_back(generator[MOVE_LANE].rd ? 10'h3FF : 10'h000);
+      move_char(d21_5);
+    end
+    repeat (12)
+      move_word(d21_5, d21_5);
+    move_char(d21_5);
+
+    // offset 0
+    move_word(K28_5, d21_4);
+    move_word(K28_5, K28_5);
+    move_word(K28_5, d21_4);
+    repeat (6) begin
+      move_word(d21_5, d21_5);
+      move_word(K28_5, d21_4);
+    end
+    repeat (4)
+      move_word(d21_5, K28_5);
+    repeat (24) begin
+      move_word(K28_5, d21_4);
+      move_word(d21_5, d21_5);
+    end
+
+    line_words[MOVE_LANE].delete();
+    for (int i = 0; i + 1 < move_groups.size(); i += 2)
+      line_words[MOVE_LANE].push_back({move_groups[i + 1], move_groups[i]});
+    rx_reset_after(MOVE_LANE, 0.0);
+    while (line_words[MOVE_LANE].size() != 0)
+      #20;
+    #500;
+    read_lane(MOVE_LANE, LOS_COUNT, count);
+    if (count != 2)
+      fail($sformatf("lane %0d LOS_COUNT %0d after a move from offset 10 to 0, one word with commas in both code groups and four odd words, expected 2",
+                     MOVE_LANE, count));
+
+    // frames again
+    wait_running(16'(1 << MOVE_LANE), 6000.0);
+    #1000;
+    stream_paused[MOVE_LANE] = 0;
+    #2000;
   endtask
 
   // MAIN
