@@ -119,8 +119,11 @@ into ``u_csr.word[10]``, whose hold delay buffers now cost it the margin
 that N2 had. The top's draw left five survivors: 1 and 20 (the WAIT logic
 of review C14, still open), 9 (bit 1 of the quad arbiter's ``last``
 inverted in every cycle), 100 (``twin_previous`` also set in LOSS) and
-110 (the lane counters cleared to 1). None of them was analysed further in
-this run.
+110 (bit 0 of the counters' reset constant). After the sign-off runs the
+bench gained checks that fail on hand-made copies of 1, 20, 9 and 100
+(``test=resets``, ``test=egress_backpressure``, ``test=line_errors``).
+The copy made for 110 already failed ``test=resets``, so sign-off's form of
+it is still to be found. The draw was not run again on the new bench.
 
 Own checks
 ----------

@@ -83,20 +83,26 @@ lists every run.
   on the quad's `rx_data` inputs and a new layout of both levels.
 - Survivors of the top's draw on 62b86df: 1 and 20 (the lane's WAIT logic,
   review C14), 9 (bit 1 of the quad arbiter's `last` inverted in every
-  cycle), 100 (`twin_previous` also set in LOSS) and 110 (the lane counters
-  cleared to 1 at reset). Both levels pass the mutant bar. A WAIT sweep
-  added to `test=resets` after the sign-off runs catches 1 and 20 in
-  copies of the RTL with each change made by hand, and `make bench` passes
-  all twelve runs with it, but sign-off's draw has not been run on that
-  bench, so the figures above are those of the signed-off bench. 9, 100
-  and 110 have no test that catches them yet. The quad's one survivor, 25,
-  inverts bit 0 of `candidate_last`'s next value in every cycle, and
-  `type_ready` comes an even number of cycles after the clear and after
-  each other, so the compared value never differs; the miter
-  `mutant_classify` (task `proof`) proves the copies equal.
+  cycle), 100 (`twin_previous` also set in LOSS) and 110 (bit 0 of the
+  constant that clears the lane counters at reset). Both levels pass the
+  mutant bar. After the sign-off runs the bench gained a WAIT sweep in
+  `test=resets`, a check of the quad arbiter's round-robin order at the
+  egress in `test=egress_backpressure` and a relock from offset 10 to 0 in
+  `test=line_errors`. In copies of the RTL with each change made by hand,
+  these fail on 1, 20, 9 and 100. The copy for 110 (counters cleared to 1)
+  already fails `test=resets`, so sign-off's mutant 110 must differ from
+  that reading of its listing, and it was not settled. Sign-off's draw has
+  not been run on the new bench, so the mutant figures above are those of
+  the signed-off bench. The quad's one survivor, 25, inverts bit 0 of
+  `candidate_last`'s next value in every cycle, and `type_ready` comes an
+  even number of cycles after the clear and after each other, so the
+  compared value never differs; the miter `mutant_classify` (task
+  `proof`) proves the copies equal.
 - The bench's runs took 54 s (quad) and 49 s (top) against the sign-off's
-  advice of 40 s, on cores shared with other jobs (N2: 39.5 s). The three
-  phases added in this run add about 15 us of simulated time.
+  advice of 40 s, on cores shared with other jobs (N2: 39.5 s). The
+  phases added since N2 lengthen three runs by about 15 us of simulated
+  time, and the phases added after the sign-off runs were not timed under
+  sign-off.
 - The odd-comma phase of `test=line_errors` fails on the old aligner only
   in its rx-reset half; its loss-of-sync half recovers by chance on the old
   aligner too (review C16).
