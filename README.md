@@ -89,7 +89,8 @@ lists every run.
   `test=resets`, a check of the quad arbiter's round-robin order at the
   egress in `test=egress_backpressure` and a relock from offset 10 to 0 in
   `test=line_errors`. In copies of the RTL with each change made by hand,
-  these fail on 1, 20, 9 and 100. The copy for 110 (counters cleared to 1)
+  these fail on 1, 20, 9 and 100, and `make bench` passes all twelve runs
+  on the RTL with all three (commit 3f562a0). The copy for 110 (counters cleared to 1)
   already fails `test=resets`, so sign-off's mutant 110 must differ from
   that reading of its listing, and it was not settled. Sign-off's draw has
   not been run on the new bench, so the mutant figures above are those of
